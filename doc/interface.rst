@@ -1,0 +1,390 @@
+Molecule-RPB interface
+======================
+
+This is what the transport, the flash back end and the register bus see of the block. The testbench checks against this page, so every field, every outcome and every case where two requests meet is given here. Sizes and field positions are those of the RTL package ``rpb_pkg``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - Core clock, 1.0 GHz. Every port except the AHB-Lite slave and ``ahb_irq`` is timed to it.
+   * - ``rst_core_n``
+     - in
+     - Core reset, active low, asynchronous to ``clk_core``.
+   * - ``clk_fab``
+     - in
+     - Fabric clock, 500 MHz, asynchronous to ``clk_core``.
+   * - ``rst_fab_n``
+     - in
+     - Fabric reset, active low, asynchronous to ``clk_fab``.
+
+Both edges of each reset are synchronized to its own clock by two flip-flops. From the synchronized edge the block first takes its port handshakes down from flip-flops (``desc_ready``, ``rsp_tready``, ``drn_tvalid``, ``flow_credit``, ``flow_pub_valid`` and ``flow_slot_free`` low, ``flow_rnr`` high), and one cycle later resets the logic behind them. On release the logic leaves reset first and the ports open one cycle later. A transfer that is accepted before the ports close is lost with the rest of the block's state. The clocks must run through a reset, because the logic uses synchronous reset.
+
+A core reset drops every read. Afterwards the block returns ``READS`` credits on ``flow_credit``, one per cycle. The transport must clear its credit count and its per-QP slot counts when the core is reset, and forget every descriptor that was not reported on ``flow_pub_valid``. While the core is in reset, an AHB-Lite access to a core register gets the two-cycle ERROR response. A fabric reset alone leaves the traffic running and the core registers as they are. An access that is in progress when the fabric reset asserts is abandoned: its write takes effect only if the request had already reached the core.
+
+.. list-table:: Minimum reset lengths, with both clocks running
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Why
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles
+     - two synchronizer stages, the port stage, the logic stage, and the fabric side seeing the core in reset and abandoning its handshake
+   * - ``rst_fab_n``
+     - 8 ``clk_fab`` cycles and 8 ``clk_core`` cycles
+     - two synchronizer stages, the port stage, the logic stage, and the core side seeing the request fall
+
+When ``scan_mode`` is 1 both reset synchronizers are bypassed and the reset ports act directly.
+
+Descriptors
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``desc_valid``
+     - in
+     - A descriptor is offered.
+   * - ``desc_ready``
+     - out
+     - The block takes the descriptor in this cycle if ``desc_valid`` is high. Driven from a flip-flop.
+   * - ``desc_data[63:0]``
+     - in
+     - The descriptor, below.
+
+.. list-table:: ``desc_data`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - tag
+     - Command tag, returned on ``flow_pub_tag`` and ``drn_tuser``.
+   * - 19:12
+     - QP
+     - Queue pair, 0 to 255.
+   * - 43:20
+     - PSN
+     - PSN of the read's first response packet.
+   * - 58:44
+     - length
+     - Bytes, 1 to 16384.
+   * - 61:59
+     - PMTU code
+     - 0 to 4 for 256, 512, 1024, 2048 and 4096 bytes; 5 to 7 are reserved.
+   * - 63:62
+     - reserved
+     - Ignored.
+
+A read of L bytes at a PMTU of P has ceil(L/P) packets, at most 64, and ceil(L/64) beats, at most 256. It takes n = ceil(L/512) segments. A descriptor with length 0, length over 16384 or a reserved PMTU code is malformed. It is dropped, counted in ``DESC_DROPPED``, sets ``IRQ_STATUS.DESC_DROPPED``, and its credit is returned on ``flow_credit``. It takes no QP slot and is never reported on ``flow_pub_valid``.
+
+The block queues two descriptors and grants them in order. The head of the queue is granted when all of these hold: ``CTRL.ADMIT_EN`` is 1, a read id is free, the QP has a free slot, and each bank's free count covers its share of the n segments. Segment k of the chain comes from bank (b0 + k) mod 8, where b0 advances by n at every grant. A granted read is published once its chain is written, which takes at most a few cycles. Publishing reports the read on ``flow_pub_valid`` with its tag. The transport must send the RDMA read request only after that report, and responses for a read that has not been reported are dropped as out of window.
+
+A head that waits for a QP slot, segments or a read id waits without limit and blocks the descriptor behind it. To avoid blocking other QPs, the transport keeps at most four descriptors per QP outstanding, counting a descriptor from its handshake until the ``flow_slot_free`` report for its QP. A fifth descriptor for one QP is still taken and granted once a slot frees, and loses nothing.
+
+Credits and publish reports
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``flow_credit``
+     - out
+     - One-cycle pulse: one more descriptor may be sent. Credits count read ids.
+   * - ``flow_rnr``
+     - out
+     - Receiver not ready: high while the free segments are below ``FLOOR``, and while the core is in reset.
+   * - ``flow_pub_valid``
+     - out
+     - One-cycle pulse: the read with tag ``flow_pub_tag`` is live, and its RDMA read may be sent.
+   * - ``flow_pub_tag[11:0]``
+     - out
+     - Tag of the published read, valid with ``flow_pub_valid``.
+   * - ``flow_slot_free``
+     - out
+     - One-cycle pulse: a read of QP ``flow_slot_qp`` has retired and its QP slot is free.
+   * - ``flow_slot_qp[7:0]``
+     - out
+     - QP of the freed slot, valid with ``flow_slot_free``.
+
+The transport starts with no credits, and spends one per descriptor. After a core reset the block sends ``READS`` credits, one per cycle. After that it sends one credit for each read id that comes back to the pool, and one for each malformed descriptor. While the free segments are below ``FLOOR``, credits that are due are held back, and each held credit counts once in ``CREDITS_HELD``. Held credits are sent, one per cycle, once the free segments reach ``FLOOR`` again.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rsp_tvalid``
+     - in
+     - AXI4-Stream valid.
+   * - ``rsp_tready``
+     - out
+     - High whenever the core is out of reset, except for single-cycle bubbles that admission takes for a memory write. Driven from a flip-flop.
+   * - ``rsp_tdata[511:0]``
+     - in
+     - One 64-byte beat, byte 0 in bits 7:0.
+   * - ``rsp_tkeep[63:0]``
+     - in
+     - Not used. Every beat is written whole.
+   * - ``rsp_tlast``
+     - in
+     - Last beat of a packet.
+   * - ``rsp_tuser[39:0]``
+     - in
+     - QP in bits 7:0, PSN in bits 31:8, opcode in bits 39:32, the same on every beat of a packet. The block reads them on the first beat.
+
+Each packet is matched on its first beat against the QP's four slots. A slot matches when a read is live in it and rel = PSN - start PSN (mod 2^24) is below the read's packet count. If two slots match, the lowest slot wins. The packet index is rel, and beat b of the packet is beat rel x P/64 + b of the read. The outcome of a packet is exactly one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - When
+     - Effect
+   * - placed
+     - it matches, its claim bit was clear, its opcode is a read response and its beat count is the one expected
+     - every beat is written; the packet is landed when its last beat is written; counted in ``PKT_PLACED``, beats in ``BEATS_LANDED``
+   * - duplicate
+     - it matches and the packet's claim bit is set
+     - no beat is written; counted in ``PKT_DUPLICATE``
+   * - out of window
+     - no slot matches
+     - no beat is written; counted in ``PKT_OUT_OF_WINDOW``
+   * - malformed
+     - it matches, and its opcode is not one of 0x0D, 0x0E, 0x0F, 0x10, or it ends before or after its expected beat count
+     - its claim is released, it never lands, beats past the expected count are not written; counted in ``PKT_MALFORMED``
+
+Any of the four read response opcodes (First 0x0D, Middle 0x0E, Last 0x0F, Only 0x10) is accepted at any packet index, because a responder that answers a partial retry restarts its opcode sequence at the retried PSN. The expected beat count of packet p is P/64 for every packet but the last, and ceil((L - p x P)/64) for the last. A malformed packet may have written some of its beats into its own rows. They are never drained, and a good retry of the packet writes them again. From the port register to the bank write of any beat takes at most 8 cycles, and a write never waits for the drain.
+
+Drain
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``drn_tvalid``
+     - out
+     - AXI4-Stream valid. A beat stays unchanged until it is taken.
+   * - ``drn_tready``
+     - in
+     - The back end takes the beat.
+   * - ``drn_tdata[511:0]``
+     - out
+     - Beat of the read at offset 64 x ``drn_tuser[19:12]`` bytes.
+   * - ``drn_tkeep[63:0]``
+     - out
+     - All ones, except on the read's last beat, where the low L - 64 x (beats - 1) bits are set.
+   * - ``drn_tlast``
+     - out
+     - The read's last beat.
+   * - ``drn_tid[5:0]``
+     - out
+     - The read's handle, which is its read id.
+   * - ``drn_tuser[19:0]``
+     - out
+     - Tag in bits 11:0, beat index in bits 19:12.
+
+Reads are drained in the order in which they were published. Up to four of the oldest undrained reads are active at once. A beat is sent only after the packet that holds it has landed. Within one read the beats leave in offset order. Beats of different active reads may interleave, and the order between reads is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ack_valid``
+     - in
+     - The back end acknowledges a read. There is no ready.
+   * - ``ack_handle[5:0]``
+     - in
+     - Handle of the read, as given on ``drn_tid``.
+
+An acknowledge is good when its handle names a live read whose last beat was taken in the same cycle or earlier. A good acknowledge retires the read. The read's QP slot is then free, which ``flow_slot_free`` reports, its segments return to the free lists, and its read id returns to the pool, with a credit, once its segments are free and at least 16 cycles have passed since it retired. Any other acknowledge is ignored, counted in ``ACK_ERRORS`` and sets ``IRQ_STATUS.ACK_ERROR``.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hready``, ``ahb_hwdata[31:0]``
+     - in
+     - AHB-Lite slave inputs, on ``clk_fab``.
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - AHB-Lite slave outputs, on ``clk_fab``.
+   * - ``ahb_irq``
+     - out
+     - Interrupt, level, on ``clk_fab``: high while ``IRQ_STATUS & IRQ_MASK`` is not zero.
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only 32-bit accesses (``ahb_hsize`` = 2) to aligned addresses are defined. Any other size, an unaligned address or an address that is not in the table gets the two-cycle ERROR response and has no effect. ``ID`` is answered in the fabric domain with no wait state. Every other register lives in the core domain: the slave holds ``ahb_hreadyout`` low while the access crosses to the core and back, a few cycles of each clock. Writes to read-only registers have no effect and get OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52504201
+     - Block identifier and version.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x1
+     - Bit 0 ``ADMIT_EN``: when 0, no descriptor is granted; the queue holds and fills.
+   * - 0x008
+     - ``FLOOR``
+     - RW
+     - 0x0
+     - Bits 8:0: free-space floor in segments, 0 to 256.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 
+     - Bits 8:0 free segments, bits 22:16 read ids in use, bit 24 ``flow_rnr``.
+   * - 0x010
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0x0
+     - Bit 0 ``DESC_DROPPED``, 1 ``DUPLICATE``, 2 ``OUT_OF_WINDOW``, 3 ``MALFORMED``, 4 ``ACK_ERROR``. An event sets its bit. Writing 1 clears a bit, and an event in the same cycle wins.
+   * - 0x014
+     - ``IRQ_MASK``
+     - RW
+     - 0x0
+     - Bits 4:0: a bit at 1 lets its status bit raise ``ahb_irq``.
+   * - 0x018
+     - ``CNT_CLEAR``
+     - WO
+     - 
+     - Writing 1 to bit k clears counter k. Reads as 0.
+   * - 0x040 + 4k
+     - counter k
+     - RO
+     - 0x0
+     - 32-bit event counters that wrap, k = 0 to 11 below.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - k
+     - Name
+     - Counts
+   * - 0
+     - ``DESC_ADMITTED``
+     - descriptors granted
+   * - 1
+     - ``DESC_DROPPED``
+     - malformed descriptors
+   * - 2
+     - ``PKT_PLACED``
+     - packets placed
+   * - 3
+     - ``PKT_DUPLICATE``
+     - duplicate packets
+   * - 4
+     - ``PKT_OUT_OF_WINDOW``
+     - out-of-window packets
+   * - 5
+     - ``PKT_MALFORMED``
+     - malformed packets
+   * - 6
+     - ``BEATS_LANDED``
+     - beats written for placed packets
+   * - 7
+     - ``BEATS_DRAINED``
+     - beats taken on the drain port
+   * - 8
+     - ``READS_FREED``
+     - read ids returned to the pool
+   * - 9
+     - ``ACK_ERRORS``
+     - acknowledges ignored
+   * - 10
+     - ``CREDITS_HELD``
+     - credits held back by the floor
+   * - 11
+     - ``SLOT_STALLS``
+     - cycles in which the queue head waited for a QP slot
+
+A read of a counter returns its value before any event of the core cycle in which the read reaches it. A clear in the same cycle as an event leaves the counter at 1, so no event is lost.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Scan shift enable, also the test enable of every clock gate. 0 in functional mode.
+   * - ``scan_mode``
+     - in
+     - 1 through all test modes; bypasses the reset synchronizers. 0 in functional mode.
+   * - ``scan_in[11:0]``
+     - in
+     - Scan chain inputs.
+   * - ``scan_out[11:0]``
+     - out
+     - Scan chain outputs, 0 until the chains are stitched.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two packets of one read in the same or adjacent cycles
+     - both are matched and placed by their own PSN; the second sees the first's claim through a bypass
+   * - a duplicate of a packet that is still in the pipeline
+     - the duplicate sees the claim through the bypass and is dropped; if the first turns out malformed, its claim is released, and a duplicate that was already decided stays dropped
+   * - a packet for a read whose QP slot is being published
+     - the read is set live only after every match lookup that could have read the old QP row has decided, so the packet is out of window unless its lookup read the new row
+   * - a packet for a read that is retiring
+     - a packet decided after the acknowledge's retire is out of window; all of the read's packets landed before its last beat left, so any later packet is a duplicate or out of window
+   * - placement and drain on one bank in one cycle
+     - placement writes; the drain was told the bank a cycle ahead and reads another bank or waits
+   * - a free and an allocation in one bank in one cycle
+     - both happen; the count changes by the difference, and the segment being freed is never the one allocated
+   * - an acknowledge in the cycle of the read's last beat
+     - good: the last beat counts as taken in that cycle
+   * - an AHB access to a counter while it increments
+     - a read returns the value before that cycle's event; a clear leaves the counter at 1
+   * - descriptors for a QP that already has four reads
+     - the fifth waits at the queue head for a slot and blocks the descriptor behind it; nothing is lost
+   * - back-to-back descriptors for one QP
+     - each sees the previous grant's slot reservation, so they take different slots
