@@ -1,7 +1,7 @@
 Molecule-RPB interface
 ======================
 
-This is what the transport, the flash back end and the register bus see of the block. The testbench checks against this page, so every field, every outcome and every case where two requests meet is given here. Sizes and field positions are those of the RTL package ``rpb_pkg``.
+This page gives what the transport, the flash back end and the register bus see of Molecule-RPB. The testbench checks the block against it, so every field, every outcome and every case where two requests meet is given here. Sizes and field positions are those of the RTL package ``rpb_pkg``.
 
 Clocks and resets
 -----------------
@@ -27,7 +27,9 @@ Clocks and resets
 
 Both edges of each reset are synchronized to its own clock by two flip-flops. From the synchronized edge the block first takes its port handshakes down from flip-flops (``desc_ready``, ``rsp_tready``, ``drn_tvalid``, ``flow_credit``, ``flow_pub_valid`` and ``flow_slot_free`` low, ``flow_rnr`` high), and one cycle later resets the logic behind them. On release the logic leaves reset first and the ports open one cycle later. A transfer that is accepted before the ports close is lost with the rest of the block's state. The clocks must run through a reset, because the logic uses synchronous reset.
 
-A core reset drops every read. Afterwards the block returns ``READS`` credits on ``flow_credit``, one per cycle. The transport must clear its credit count and its per-QP slot counts when the core is reset, and forget every descriptor that was not reported on ``flow_pub_valid``. While the core is in reset, an AHB-Lite access to a core register gets the two-cycle ERROR response. A fabric reset alone leaves the traffic running and the core registers as they are. An access that is in progress when the fabric reset asserts is abandoned: its write takes effect only if the request had already reached the core.
+A core reset drops every read and returns every core register (all but ``ID``) to its reset value. Afterwards the block returns ``READS`` credits on ``flow_credit``, one per cycle. The transport must clear its credit count and its per-QP slot counts when the core is reset, and forget every descriptor that was not reported on ``flow_pub_valid``. The back end must likewise drop every read that it had not acknowledged before the core reset, and never acknowledge it afterwards, because its handle can be reused. While the core is in reset, an AHB-Lite access to a core register gets the two-cycle ERROR response.
+
+A fabric reset alone leaves the traffic running and the core registers as they are. While the fabric is in reset the slave takes no transfer, and it holds ``ahb_hreadyout`` low, so a transfer that is presented then waits and is taken once the ports open. This departs from the usual AHB-Lite practice of a high HREADYOUT in reset, because no port of this block accepts a transfer while the logic behind it is in reset. A fabric reset that asserts during an ERROR response can cut the response short. An access that is in progress when the fabric reset asserts is abandoned, and its write takes effect only if the request had already reached the core.
 
 .. list-table:: Minimum reset lengths, with both clocks running
    :header-rows: 1
@@ -83,7 +85,7 @@ Descriptors
      - Bytes, 1 to 16384.
    * - 61:59
      - PMTU code
-     - 0 to 4 for 256, 512, 1024, 2048 and 4096 bytes; 5 to 7 are reserved.
+     - 0 to 4 for 256, 512, 1024, 2048 and 4096 bytes. Codes 5 to 7 are reserved.
    * - 63:62
      - reserved
      - Ignored.
@@ -162,16 +164,16 @@ Each packet is matched on its first beat against the QP's four slots. A slot mat
      - Effect
    * - placed
      - it matches, its claim bit was clear, its opcode is a read response and its beat count is the one expected
-     - every beat is written; the packet is landed when its last beat is written; counted in ``PKT_PLACED``, beats in ``BEATS_LANDED``
+     - Every beat is written, and the packet is landed when its last beat is written. It counts in ``PKT_PLACED`` and its beats in ``BEATS_LANDED``.
    * - duplicate
      - it matches and the packet's claim bit is set
-     - no beat is written; counted in ``PKT_DUPLICATE``
+     - No beat is written. It counts in ``PKT_DUPLICATE``.
    * - out of window
      - no slot matches
-     - no beat is written; counted in ``PKT_OUT_OF_WINDOW``
+     - No beat is written. It counts in ``PKT_OUT_OF_WINDOW``.
    * - malformed
      - it matches, and its opcode is not one of 0x0D, 0x0E, 0x0F, 0x10, or it ends before or after its expected beat count
-     - its claim is released, it never lands, beats past the expected count are not written; counted in ``PKT_MALFORMED``
+     - Its claim is released, it never lands, and beats past the expected count are not written. It counts in ``PKT_MALFORMED``.
 
 Any of the four read response opcodes (First 0x0D, Middle 0x0E, Last 0x0F, Only 0x10) is accepted at any packet index, because a responder that answers a partial retry restarts its opcode sequence at the retried PSN. The expected beat count of packet p is P/64 for every packet but the last, and ceil((L - p x P)/64) for the last. A malformed packet may have written some of its beats into its own rows. They are never drained, and a good retry of the packet writes them again. From the port register to the bank write of any beat takes at most 8 cycles, and a write never waits for the drain.
 
@@ -240,9 +242,9 @@ Registers
      - AHB-Lite slave outputs, on ``clk_fab``.
    * - ``ahb_irq``
      - out
-     - Interrupt, level, on ``clk_fab``: high while ``IRQ_STATUS & IRQ_MASK`` is not zero.
+     - Interrupt, level, on ``clk_fab``. High while ``IRQ_STATUS & IRQ_MASK`` is not zero.
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only 32-bit accesses (``ahb_hsize`` = 2) to aligned addresses are defined. Any other size, an unaligned address or an address that is not in the table gets the two-cycle ERROR response and has no effect. ``ID`` is answered in the fabric domain with no wait state. Every other register lives in the core domain: the slave holds ``ahb_hreadyout`` low while the access crosses to the core and back, a few cycles of each clock. Writes to read-only registers have no effect and get OKAY.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only 32-bit accesses (``ahb_hsize`` = 2) to aligned addresses are defined. Any other size, an unaligned address or an address that is not in the table gets the two-cycle ERROR response and has no effect. ``ID`` is answered in the fabric domain with no wait state. Every other register lives in the core domain, and the slave holds ``ahb_hreadyout`` low while the access crosses to the core and back, a few cycles of each clock (six fabric wait cycles for a read at 1.0 GHz and 500 MHz). Writes to read-only registers have no effect and get OKAY. Write data bits that no register field holds are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +263,7 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
      - ``CTRL``
      - RW
      - 0x1
-     - Bit 0 ``ADMIT_EN``: when 0, no descriptor is granted; the queue holds and fills.
+     - Bit 0 ``ADMIT_EN``. While it is 0 no descriptor is granted, and the queue holds and fills.
    * - 0x008
      - ``FLOOR``
      - RW
@@ -352,7 +354,7 @@ Test
      - Scan shift enable, also the test enable of every clock gate. 0 in functional mode.
    * - ``scan_mode``
      - in
-     - 1 through all test modes; bypasses the reset synchronizers. 0 in functional mode.
+     - 1 through all test modes, where it bypasses the reset synchronizers. 0 in functional mode.
    * - ``scan_in[11:0]``
      - in
      - Scan chain inputs.
@@ -369,22 +371,22 @@ Requests that meet
    * - Case
      - Outcome
    * - two packets of one read in the same or adjacent cycles
-     - both are matched and placed by their own PSN; the second sees the first's claim through a bypass
+     - Both are matched and placed by their own PSN. The second sees the first's claim through a bypass.
    * - a duplicate of a packet that is still in the pipeline
-     - the duplicate sees the claim through the bypass and is dropped; if the first turns out malformed, its claim is released, and a duplicate that was already decided stays dropped
+     - The duplicate sees the claim through the bypass and is dropped. If the first turns out malformed, its claim is released, and a duplicate that was already decided stays dropped.
    * - a packet for a read whose QP slot is being published
-     - the read is set live only after every match lookup that could have read the old QP row has decided, so the packet is out of window unless its lookup read the new row
+     - The read is set live only after every match lookup that could have read the old QP row has decided, so the packet is out of window unless its lookup read the new row.
    * - a packet for a read that is retiring
-     - a packet decided after the acknowledge's retire is out of window; all of the read's packets landed before its last beat left, so any later packet is a duplicate or out of window
+     - A packet decided after the acknowledge's retire is out of window. All of the read's packets landed before its last beat left, so any later packet is a duplicate or out of window.
    * - placement and drain on one bank in one cycle
-     - placement writes; the drain was told the bank a cycle ahead and reads another bank or waits
+     - Placement writes. The drain was told the bank a cycle ahead, and reads another bank or waits.
    * - a free and an allocation in one bank in one cycle
-     - both happen; the count changes by the difference, and the segment being freed is never the one allocated
+     - Both happen. The count changes by the difference, and the segment being freed is never the one allocated.
    * - an acknowledge in the cycle of the read's last beat
-     - good: the last beat counts as taken in that cycle
+     - Good. The last beat counts as taken in that cycle.
    * - an AHB access to a counter while it increments
-     - a read returns the value before that cycle's event; a clear leaves the counter at 1
+     - A read returns the value before that cycle's event, and a clear leaves the counter at 1.
    * - descriptors for a QP that already has four reads
-     - the fifth waits at the queue head for a slot and blocks the descriptor behind it; nothing is lost
+     - The fifth waits at the queue head for a slot and blocks the descriptor behind it. Nothing is lost.
    * - back-to-back descriptors for one QP
-     - each sees the previous grant's slot reservation, so they take different slots
+     - Each sees the previous grant's slot reservation, so they take different slots.
