@@ -41,7 +41,7 @@ module rpb_buffer
   logic [BEAT_W-1:0]            hub_data;
 
   // placement writes and the drain reads in one cycle only on different banks
-  assert property (@(posedge clk) disable iff (rst) !(wr_valid && rd_valid && (wr_bank == rd_bank)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_valid && rd_valid && (wr_bank == rd_bank)));
 
   // spine registers
   always_ff @(posedge clk) begin

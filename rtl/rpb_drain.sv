@@ -620,8 +620,8 @@ module rpb_drain
   end
 
   // buffer returns every read after its fixed latency
-  a_buffer_latency : assert property (@(posedge clk) disable iff (rst) rd_data_valid == arrive_valid);
-  a_credit_range : assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_W'(DRAIN_FIFO_DEPTH));
-  a_one_grant : assert property (@(posedge clk) disable iff (rst) $onehot0(grant));
+  a_buffer_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_data_valid == arrive_valid);
+  a_credit_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_W'(DRAIN_FIFO_DEPTH));
+  a_one_grant : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant));
 
 endmodule

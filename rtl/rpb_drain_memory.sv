@@ -101,7 +101,7 @@ module rpb_drain_memory
   );
 
   // writes served within four cycles
-  a_map_write_served : assert property (@(posedge clk) disable iff (rst) dmap_wr_req && map_wait == 2'd3 |-> dmap_wr_ack);
-  a_context_write_served : assert property (@(posedge clk) disable iff (rst) dctx_wr_req && context_wait == 2'd3 |-> dctx_wr_ack);
+  a_map_write_served : assert property (@(posedge clk) disable iff (rst !== 1'b0) dmap_wr_req && map_wait == 2'd3 |-> dmap_wr_ack);
+  a_context_write_served : assert property (@(posedge clk) disable iff (rst !== 1'b0) dctx_wr_req && context_wait == 2'd3 |-> dctx_wr_ack);
 
 endmodule

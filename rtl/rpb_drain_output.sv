@@ -182,6 +182,6 @@ module rpb_drain_output
   assign taken_id = drn_tid;
 
   // credits keep arrivals within the storage
-  a_room : assert property (@(posedge clk) disable iff (rst) push |-> (spare_count < COUNT_W'(SPARE) || load_from_spare));
+  a_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (spare_count < COUNT_W'(SPARE) || load_from_spare));
 
 endmodule

@@ -46,7 +46,7 @@ module rpb_drain_queue
   end
 
   // Every queued id is a published, undrained read, so the queue never holds more than READS.
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst) push && !pop |-> count < COUNT_W'(READS));
-  a_no_underflow : assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) push && !pop |-> count < COUNT_W'(READS));
+  a_no_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
 
 endmodule

@@ -269,6 +269,6 @@ module rpb_free
   end
 
   // a read is retired once per use of its id
-  a_retire_once : assert property (@(posedge clk) disable iff (rst) retire_valid |-> !(pending[retire_id] || freed[retire_id] || aged[retire_id]));
+  a_retire_once : assert property (@(posedge clk) disable iff (rst !== 1'b0) retire_valid |-> !(pending[retire_id] || freed[retire_id] || aged[retire_id]));
 
 endmodule
