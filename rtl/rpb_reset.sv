@@ -1,4 +1,4 @@
-// Core and fabric resets, port enables and the cross-domain reset views
+// Core and fabric resets, port enables and the core reset seen by the fabric
 module rpb_reset (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -9,8 +9,7 @@ module rpb_reset (
   output logic core_ports_en,
   output logic fab_rst,
   output logic fab_ports_en,
-  output logic core_rst_fab,
-  output logic fab_rst_core
+  output logic core_rst_fab
 );
 
   logic core_logic_reset;
@@ -18,7 +17,6 @@ module rpb_reset (
   logic fab_logic_reset;
   logic fab_ports_open;
   logic core_open_fab;
-  logic fab_open_core;
 
   // sequencing per domain
   rpb_reset_domain u_core (
@@ -43,18 +41,11 @@ module rpb_reset (
     .q   (core_open_fab)
   );
 
-  rpb_sync #(.W(1)) u_fab_to_core (
-    .clk (clk_core),
-    .d   (fab_ports_open),
-    .q   (fab_open_core)
-  );
-
   // scan bypass, the tester drives reset directly
   assign core_rst = scan_mode ? !rst_core_n : core_logic_reset;
   assign core_ports_en = scan_mode ? rst_core_n : core_ports_open;
   assign fab_rst = scan_mode ? !rst_fab_n : fab_logic_reset;
   assign fab_ports_en = scan_mode ? rst_fab_n : fab_ports_open;
   assign core_rst_fab = scan_mode ? !rst_core_n : !core_open_fab;
-  assign fab_rst_core = scan_mode ? !rst_fab_n : !fab_open_core;
 
 endmodule

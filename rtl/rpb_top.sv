@@ -67,7 +67,6 @@ module rpb_top
   logic                          fab_rst;
   logic                          fab_ports_en;
   logic                          core_rst_fab;
-  logic                          fab_rst_core;
 
   // registers
   logic                          admit_enable;
@@ -183,8 +182,7 @@ module rpb_top
     .core_ports_en (core_ports_en),
     .fab_rst       (fab_rst),
     .fab_ports_en  (fab_ports_en),
-    .core_rst_fab  (core_rst_fab),
-    .fab_rst_core  (fab_rst_core)
+    .core_rst_fab  (core_rst_fab)
   );
 
   rpb_admit u_admit (
