@@ -1,0 +1,42 @@
+# Global route on M2 to M7 over the track grid with the reserved tracks out
+
+set flow_dir [file dirname [file normalize [info script]]]
+foreach stage {kit floorplan power rules place route} {
+  source $flow_dir/settings/$stage.tcl
+}
+set out $::env(RPB_OUT)
+
+read_db $::env(RPB_IN)
+source $flow_dir/libraries.tcl
+read_sdc $::env(RPB_SDC)
+source $kit_rc
+set_layer_rc -layer M8 -resistance $kit_rc_m8
+set_layer_rc -layer M9 -resistance $kit_rc_m9
+
+set_routing_layers -signal $route_signal_layers -clock $rules_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+global_route -allow_congestion -verbose \
+  -congestion_report_file $out/congestion.rpt \
+  -guide_file $out/rpb_top.guide
+
+estimate_parasitics -global_routing
+source $flow_dir/report.tcl
+
+write_db $out/rpb_top.odb
+write_def $out/rpb_top.def
+
+# Overflow fails the stage once the database is saved for a look
+set congested 0
+if {[file exists $out/congestion.rpt]} {
+  set report [open $out/congestion.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "*violation type*" $line]} {
+      incr congested
+    }
+  }
+  close $report
+}
+puts "global route: $congested congested gcells"
+if {$congested > 0} {
+  exit 1
+}

@@ -1,0 +1,72 @@
+# Placement: timing-driven global placement, scan stitch, repair, legalization
+
+set flow_dir [file dirname [file normalize [info script]]]
+foreach stage {kit floorplan power rules place route} {
+  source $flow_dir/settings/$stage.tcl
+}
+set out $::env(RPB_OUT)
+
+read_db $::env(RPB_IN)
+source $flow_dir/libraries.tcl
+read_sdc $::env(RPB_SDC)
+source $kit_rc
+set_layer_rc -layer M8 -resistance $kit_rc_m8
+set_layer_rc -layer M9 -resistance $kit_rc_m9
+set_routing_layers -signal $route_signal_layers -clock $rules_clock_layers
+set_dont_use $kit_dont_use
+source $flow_dir/padding.tcl
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+write_db $out/global.odb
+source $flow_dir/scan_stitch.tcl
+
+# scan_en is held by case analysis in the functional mode, so its buffer tree
+# is only built when repair is told to take such ports too.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source $flow_dir/report.tcl
+source $flow_dir/ir.tcl
+
+write_db $out/rpb_top.odb
+write_def $out/rpb_top.def
+write_verilog $out/rpb_top.v
+write_sdc $out/rpb_top.sdc
+
+# Gates: supplies, macros and endpoints
+check_power_grid -net $pdn_power_net
+check_power_grid -net $pdn_ground_net
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "place: macro [$inst getName] is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "place: macro [$inst getName] leaves the die"
+  }
+  foreach other $macro_boxes {
+    if {[$box xMin] < [lindex $other 2] && [lindex $other 0] < [$box xMax] && [$box yMin] < [lindex $other 3] && [lindex $other 1] < [$box yMax]} {
+      error "place: macro [$inst getName] overlaps another"
+    }
+  }
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+check_setup -unconstrained_endpoints -verbose > $out/unconstrained.txt
+if {[file size $out/unconstrained.txt] > 0} {
+  set report [open $out/unconstrained.txt]
+  puts [read $report]
+  close $report
+  error "place: unconstrained endpoints"
+}

@@ -1,0 +1,55 @@
+# Outline, pins and macros
+
+# L-shaped outline in a bounding-box die; the notch is the transport's
+set fp_aspect 1.3
+set fp_notch_width 0.40
+set fp_notch_height 0.45
+set fp_utilization 0.48
+
+# L area = ((cell area + scan swap growth) x (1 + repair growth) + macro area) / utilization
+# The scan growth is computed from the swap map; repair covers hold buffers at
+# the macro inputs (about five per input), the clock tree and placement repair.
+set fp_repair_growth 0.20
+
+# Once the outline is frozen, set the die here {width height} in um and the
+# formula above is only reported.
+set fp_frozen_die {}
+
+set fp_core_margin 1.08
+
+# Pin edges by prefix
+set pin_edges {
+  rsp_  notch_horizontal
+  desc_ notch_vertical
+  flow_ notch_vertical
+  drn_  bottom
+  ack_  bottom
+  ahb_  left
+  clk_  left
+  rst_  left
+  scan_ left
+}
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M4
+set pin_depth 0.3
+set pin_corner_clearance 3.0
+set pin_bottom_offset_from_notch -80.0
+set pin_bottom_pitch_tracks 5
+set pin_left_pitch_tracks 20
+set pin_notch_vertical_pitch_tracks 10
+
+# Macro channels and halos in um
+set macro_halo 2.0
+set macro_bank_channel 14.0
+set macro_edge_margin 0.0
+set macro_lower_gaps {0.25 0.15 0.60}
+set macro_upper_right_gap 18.0
+set macro_spine_offset 40.0
+set macro_spine_channel 10.0
+set macro_spine_gap 3.0
+set macro_elbow_left 15.0
+
+# The macros hold 40 of the 48 points, so 2 points either way is a quarter of
+# the logic area: room for the hold buffers still to come after placement and
+# for the error of the repair guess above.
+set fp_utilization_tolerance 0.02

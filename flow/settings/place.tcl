@@ -1,0 +1,18 @@
+# Scan swap, placement and stitching
+
+set scan_chains 12
+set scan_balance_pct 10
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_lockup DLLx1
+set scan_first_stage sync_stage1
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer BUFx2
+set scan_core_clock clk_core
+set scan_fab_clock clk_fab
+
+set place_density 0.60
+set place_seed 1
+set place_wns_target_core -0.050
+set place_wns_target_fab -0.100

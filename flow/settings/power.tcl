@@ -1,0 +1,27 @@
+# Power grid: M1 and M2 rails, mesh on M8 and M9
+
+set pdn_power_net VDD
+set pdn_ground_net VSS
+set pdn_rail_width 0.018
+
+# Sized for 162 mW of macros plus 50 mW of logic at the spine and hub. M9 is
+# dense enough that every row piece between macros crosses both nets.
+# The pitch is in M7 tracks and a multiple of four, so that both nets' straps
+# keep the same place among the reserved tracks.
+set pdn_m9_width 0.8
+set pdn_m9_pitch_tracks 64
+
+# M8 straps in rows from the core's bottom edge
+set pdn_m8_width 0.096
+set pdn_m8_first_row 7
+set pdn_m8_pitch_rows 40
+
+# Cut pitches that keep the deck's via spacing on the upper layers
+set pdn_cut_pitch_m8_m9 0.114
+
+# IR estimate at the typical supply
+set pdn_ir_voltage 0.70
+set pdn_ir_logic_mw 50.0
+set pdn_ir_limit_pct 2.0
+set pdn_macro_mw {fakeram7_256x256 9.0 fakeram7_64x256 5.0 fakeram_256x64 3.0 fakeram7_64x28 1.0}
+set pdn_ir_source_pitch 10.0
