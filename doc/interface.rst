@@ -44,7 +44,7 @@ A fabric reset alone leaves the traffic running and the core registers as they a
      - 8 ``clk_fab`` cycles and 8 ``clk_core`` cycles
      - two synchronizer stages, the port stage, the logic stage, and the core side seeing the request fall
 
-When ``scan_mode`` is 1 both reset synchronizers are bypassed and the reset ports act directly.
+When ``scan_mode`` is 1 each reset port also resets its domain's logic directly, bypassing the synchronizers. The port enables still come from their flops.
 
 Descriptors
 -----------

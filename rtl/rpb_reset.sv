@@ -41,11 +41,14 @@ module rpb_reset (
     .q   (core_open_fab)
   );
 
-  // scan bypass, the tester drives reset directly
-  assign core_rst = scan_mode ? !rst_core_n : core_logic_reset;
-  assign core_ports_en = scan_mode ? rst_core_n : core_ports_open;
-  assign fab_rst = scan_mode ? !rst_fab_n : fab_logic_reset;
-  assign fab_ports_en = scan_mode ? rst_fab_n : fab_ports_open;
-  assign core_rst_fab = scan_mode ? !rst_core_n : !core_open_fab;
+  // Scan bypass: in test modes the reset pin also resets the logic directly.
+  // It is an OR rather than a mux, because synthesis adds a consensus term to
+  // a mux that leaves the pin timed to every reset flop and output port even
+  // with scan_mode held at 0. The port enables stay on their flops.
+  assign core_rst = (scan_mode && !rst_core_n) || core_logic_reset;
+  assign core_ports_en = core_ports_open;
+  assign fab_rst = (scan_mode && !rst_fab_n) || fab_logic_reset;
+  assign fab_ports_en = fab_ports_open;
+  assign core_rst_fab = (scan_mode && !rst_core_n) || !core_open_fab;
 
 endmodule
