@@ -2,7 +2,7 @@
 package rpb_pkg;
 
   // outstanding reads tracked
-  localparam int READS = 64;
+  localparam int READS = 48;
   localparam int READ_ID_W = 6;
 
   // queue pairs and their outstanding-read slots
