@@ -1,0 +1,37 @@
+# Molecule-RPB: one flat level, rpb_top on ASAP7
+
+DESIGN := rpb
+TOP := rpb_top
+BUILD ?= build/$(DESIGN)
+THREADS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL_FILES := rtl/rpb_pkg.sv $(filter-out rtl/rpb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Stage stamps
+# A stage writes stamp.HASH into its folder, where HASH covers the names and
+# contents of its inputs and the words given. A stage is redone only when that
+# hash changes, whatever the dates of its files.
+content_hash = $(shell { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -c1-16)
+stamp_of = $(1)/stamp.$(call content_hash,$(2),$(3))
+
+.PHONY: all synth eqcheck place check-floorplan signoff signoff-early model clean
+
+all: synth
+
+include $(sort $(wildcard tools/*.mk))
+-include flow/flow.mk
+-include model/model.mk
+
+# Sign-off
+# The full run reads the final layout, which the later stages of the flow write.
+SIGNOFF_CONFIG := signoff/rpb.toml
+
+signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff-early: $(BUILD)/place/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def
+
+clean:
+	rm -rf $(BUILD)
