@@ -118,7 +118,7 @@ A chain builder then takes one segment per bank per cycle from each bank's 32-bi
 
 Publishing comes last. The QP slot (read id and start PSN) is written by a read-modify-write of the QP row, with a bypass for back-to-back publishes of one QP. The read is then set live, entered in the drain's publish order and reported on ``flow_pub_valid``, but only after every match lookup that could have read the old QP row has decided. Without that wait a late duplicate could read the old row just before the write, and the registered old row would then match the new read. The wait is the match pipeline's depth from the QP row read to the decision.
 
-*The publish delay in cycles is filled in here from the admission RTL.*
+In the RTL the merged QP row is written in one cycle, and the read is set live and entered in the publish order two cycles later, with ``flow_pub_valid`` one cycle after that. The match samples the live bits one cycle after its QP row read, so one of the two cycles is margin. Publishes go one at a time, and consecutive grants are at least two cycles apart, because a new queue head needs a cycle to load its sizes.
 
 The transport sends the RDMA read only after the publish report, so no response can arrive for a read that is not live. A head that waits for a slot, segments or a read id therefore loses nothing. It does block the descriptor behind it, which is why the transport keeps at most four descriptors per QP outstanding, counted until ``flow_slot_free`` reports the slot free.
 
@@ -127,7 +127,7 @@ Credits are read ids. After a core reset we send ``READS`` credits, one per cycl
 Response match
 ~~~~~~~~~~~~~~
 
-The QP, PSN and opcode ride on every beat, and the match reads them on a packet's first beat. It reads the QP row (four slots of read id and start PSN). A slot counts only if its busy bit is set and its read is live with this QP and slot in its per-read state, so a stale or random row cannot match. For each counting slot we form rel = PSN - start (mod 2^24) and take the lowest slot with rel below the read's packet count. The packet index is rel, so placement follows the packet's own PSN and arrival order does not matter.
+The QP, PSN and opcode ride on every beat, and the match reads them on a packet's first beat. It reads the QP row (four slots of read id and start PSN). A slot counts only if a read is live with this QP and slot in the per-read flops, so a stale or random row cannot match. The busy bits serve the grant, and the match takes the slot's read id from the per-read flops and only the start PSN from the row. Because the read is set live only after the publish delay, this is equivalent to checking the busy bit and the row's read id, and it saves a 256-way select. For each counting slot we form rel = PSN - start (mod 2^24) and take the lowest slot with rel below the read's packet count. The packet index is rel, so placement follows the packet's own PSN and arrival order does not matter.
 
 The decision reads the read's claim bit for packet rel. If it is set, the packet is a duplicate and is dropped. If it is clear, the bit is set at the decision, and back-to-back packets of one read see each other's claims through a bypass. A packet that matches no slot is out of window and is dropped.
 
@@ -135,7 +135,31 @@ Any of the four read-response opcodes is accepted at any packet index, because a
 
 The landed bit of a packet is set at the end of the cycle in which its last beat is presented to the data buffer.
 
-*The match pipeline's stage count, from the port register to the decision, is filled in here from the match RTL.*
+The pipeline, with c0 the cycle in which the beat is in the port register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - c0
+     - QP row read from both QP context macros, QP compared against every read
+   * - c1
+     - rel = PSN - start for the four slots, the live read in each slot and its packet count
+   * - c2
+     - window check (rel below the packet count), lowest slot wins
+   * - c3
+     - claim row selected by read id, segment map and read context read
+   * - c4
+     - claim decision with a two-cycle bypass, beat count and malformed check, bank and row of the beat
+   * - c5
+     - write bank announced to the drain
+   * - c6
+     - request presented to the data buffer, landed bit set at the end of the cycle
+   * - c7
+     - spine registers
+
+The macro writes the beat at the edge that ends c7, eight edges after the edge that loaded the port register. Every beat takes exactly this path, because writes never wait.
 
 Placement and the data buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,9 +175,11 @@ Reads are drained in publish order, with up to four of the oldest undrained read
 
 Each cycle the scheduler sends one beat read for the oldest active read whose next beat lies in a landed packet, whose bank is not announced for a write, and for which a drain credit is free. Within one read the beats leave in offset order. Beats of different reads may interleave, each with its read id on ``drn_tid`` and its tag and beat index on ``drn_tuser``. The FIFO entries carry a 6-bit byte count for the last beat, which is decoded into ``drn_tkeep`` at the port.
 
-The back end acknowledges a read by its handle. A good acknowledge retires the read in that cycle (it leaves live at once, so the match stops matching it), clears its QP slot busy bit, reports the slot on ``flow_slot_free`` and sets the read's bit in a 64-bit pending-free bitmap, since ``ack_valid`` has no ready. The free engine reads the chain from the drain copy of the segment map and returns up to eight segments a cycle, one per bank, so a read of n segments is freed in ceil(n/8) cycles. The read id returns to the pool, with its credit, only when its chain has been freed and at least 16 cycles have passed since it retired.
+The back end acknowledges a read by its handle. The acknowledge is registered at the port and checked in the next cycle, and a good one retires the read at the end of that cycle, two cycles after the acknowledge (it leaves live then, so the match stops matching it). The QP slot busy bit clears one cycle later, when ``flow_slot_free`` reports the slot. The retire also sets the read's bit in a pending-free bitmap, since ``ack_valid`` has no ready. The free engine reads the chain from the drain copy of the segment map and returns up to eight segments a cycle, one per bank, so a read of n segments is freed in ceil(n/8) cycles. The read id returns to the pool, with its credit, only when its chain has been freed and at least 16 cycles have passed since it retired.
 
-*The drain latency, from the bank write of a read's beat to that beat on drn_tvalid with the drain idle and the back end ready, is filled in here from the drain RTL. The latency run subtracts it from its port-to-port measure.*
+With the drain idle and the back end ready, a beat whose packet's last beat is presented to the buffer in cycle c is on ``drn_tvalid`` in cycle c + 9: the landed bit is seen at c + 1, the landed refresh and the scheduler take three cycles, then the buffer's three cycles and the output register. Counted from the response port, a one-packet read whose last beat is taken in cycle h is on ``drn_tvalid`` in cycle h + 16, of which eight cycles are the placement latency above and eight the drain's. The latency run subtracts these eight drain cycles from its port-to-port measure. Each other active read that is still waiting for data can add a cycle, because the landed refresh serves the four slots in turn.
+
+The drain loop is six cycles: grant and credit, the buffer's spine register, the macro, the leg AND-OR and hub register, the output register or FIFO, and the port handshake, after which the credit is back for the next cycle. Eight credits and eight beats of storage (the output register and seven FIFO entries) cover the loop with two beats of reserve for the cycles that a bank write blocks.
 
 Registers
 ~~~~~~~~~
