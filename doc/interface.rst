@@ -27,7 +27,7 @@ Clocks and resets
 
 Both edges of each reset are synchronized to its own clock by two flip-flops. From the synchronized edge the block first takes its port handshakes down from flip-flops (``desc_ready``, ``rsp_tready``, ``drn_tvalid``, ``flow_credit``, ``flow_pub_valid`` and ``flow_slot_free`` low, ``flow_rnr`` high), and one cycle later resets the logic behind them. On release the logic leaves reset first and the ports open one cycle later. A transfer that is accepted before the ports close is lost with the rest of the block's state. The clocks must run through a reset, because the logic uses synchronous reset.
 
-A core reset drops every read and returns every core register (all but ``ID``) to its reset value. Afterwards the block returns ``READS`` credits on ``flow_credit``, one per cycle. The transport must clear its credit count and its per-QP slot counts when the core is reset, and forget every descriptor that was not reported on ``flow_pub_valid``. The back end must likewise drop every read that it had not acknowledged before the core reset, and never acknowledge it afterwards, because its handle can be reused. While the core is in reset, an AHB-Lite access to a core register gets the two-cycle ERROR response.
+A core reset drops every read and returns every core register (all but ``ID``) to its reset value. Afterwards the block returns ``READS`` credits on ``flow_credit``, one per cycle. The transport must clear its credit count and its per-QP slot counts when the core is reset, and forget every descriptor that was not reported on ``flow_pub_valid``. The back end must likewise drop every read that it had not acknowledged before the core reset, and never acknowledge it afterwards, because its handle can be reused. While the core is in reset, an AHB-Lite access to a core register gets the two-cycle ERROR response. The slave sees the core's reset through a synchronizer, so its view lags the pin at both ends: it counts the core as in reset from at most 3 core cycles plus 3 fabric cycles after ``rst_core_n`` falls, until 5 to 6 core cycles plus 2 to 3 fabric cycles after ``rst_core_n`` rises. An access taken 6 core cycles plus 3 fabric cycles or more after ``rst_core_n`` rises is answered normally. An access in the cycles between the pin's edge and that point may get either answer, and it has an effect only if it is answered OKAY.
 
 A fabric reset alone leaves the traffic running and the core registers as they are. While the fabric is in reset the slave takes no transfer, and it holds ``ahb_hreadyout`` low, so a transfer that is presented then waits and is taken once the ports open. This departs from the usual AHB-Lite practice of a high HREADYOUT in reset, because no port of this block accepts a transfer while the logic behind it is in reset. A fabric reset that asserts during an ERROR response can cut the response short. An access that is in progress when the fabric reset asserts is abandoned, and its write takes effect only if the request had already reached the core.
 
