@@ -35,9 +35,11 @@ module rpb_buffer
   logic [ROW_W-1:0]             read_row;
   logic [BEAT_W-1:0]            write_data;
   logic [BANKS-1:0][BEAT_W-1:0] bank_rdata;
-  logic [BEAT_W-1:0]            lower_leg;
-  logic [BEAT_W-1:0]            upper_leg;
-  logic [BEAT_W-1:0]            elbow_leg;
+  // Each leg's fold is kept as its own bus, so that synthesis can't regroup
+  // the eight-bank OR across legs and pull one leg's read data through another.
+  (* keep *) logic [BEAT_W-1:0] lower_leg;
+  (* keep *) logic [BEAT_W-1:0] upper_leg;
+  (* keep *) logic [BEAT_W-1:0] elbow_leg;
   logic [BEAT_W-1:0]            hub_data;
 
   // placement writes and the drain reads in one cycle only on different banks
