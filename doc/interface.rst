@@ -92,7 +92,7 @@ Descriptors
 
 A read of L bytes at a PMTU of P has ceil(L/P) packets, at most 64, and ceil(L/64) beats, at most 256. It takes n = ceil(L/512) segments. A descriptor with length 0, length over 16384 or a reserved PMTU code is malformed. It is dropped, counted in ``DESC_DROPPED``, sets ``IRQ_STATUS.DESC_DROPPED``, and its credit is returned on ``flow_credit``. It takes no QP slot and is never reported on ``flow_pub_valid``.
 
-The block queues two descriptors and grants them in order. The head of the queue is granted when all of these hold: ``CTRL.ADMIT_EN`` is 1, a read id is free, the QP has a free slot, and each bank's free count covers its share of the n segments. Segment k of the chain comes from bank (b0 + k) mod 8, where b0 advances by n at every grant. A granted read is published once its chain is written, which takes at most a few cycles. Publishing reports the read on ``flow_pub_valid`` with its tag. The transport must send the RDMA read request only after that report, and responses for a read that has not been reported are dropped as out of window.
+The block queues two descriptors and grants them in order. The head of the queue is granted when all of these hold: ``CTRL.ADMIT_EN`` is 1, a read id is free, the QP has a free slot, and each bank's free count covers its share of the n segments. Segment k of the chain comes from bank (b0 + k) mod 8, where b0 advances by n at every grant. A granted read is published once its chain is written, which takes at most a few cycles. Publishing reports the read on ``flow_pub_valid`` with its tag. The transport must send the RDMA read request only after that report, and responses for a read that has not been reported are dropped as out of window. The transport must not reuse a PSN range on a QP while responses from its last use can still arrive.
 
 A head that waits for a QP slot, segments or a read id waits without limit and blocks the descriptor behind it. To avoid blocking other QPs, the transport keeps at most four descriptors per QP outstanding, counting a descriptor from its handshake until the ``flow_slot_free`` report for its QP. A fifth descriptor for one QP is still taken and granted once a slot frees, and loses nothing.
 
@@ -223,7 +223,7 @@ Reads are drained in the order in which they were published. Up to four of the o
      - in
      - Handle of the read, as given on ``drn_tid``.
 
-An acknowledge is good when its handle names a live read whose last beat was taken in the same cycle or earlier. A good acknowledge retires the read. The read's QP slot is then free, which ``flow_slot_free`` reports, its segments return to the free lists, and its read id returns to the pool, with a credit, once its segments are free and at least 16 cycles have passed since it retired. Any other acknowledge is ignored, counted in ``ACK_ERRORS`` and sets ``IRQ_STATUS.ACK_ERROR``.
+An acknowledge is good when its handle names a live read whose last beat was taken in the same cycle or earlier. A good acknowledge retires the read. The read's QP slot is then free, which ``flow_slot_free`` reports, its segments return to the free lists, and its read id returns to the pool, with a credit, once its segments are free and at least 16 cycles have passed since it retired. Any other acknowledge is ignored, counted in ``ACK_ERRORS`` and sets ``IRQ_STATUS.ACK_ERROR``. The back end must acknowledge each read exactly once, because a second acknowledge for a handle that has since been reused and fully drained is indistinguishable from a good one.
 
 Registers
 ---------

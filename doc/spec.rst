@@ -551,7 +551,7 @@ Protocol models
 
 The read's ordering and replay rules are a main job of this block, so two Murphi models check them at the smallest size at which requests collide. The first covers the read's messages (descriptor, grant, publish report, packets in any order with duplicates, out-of-window and malformed packets, a partial retry, drain beats, acknowledge, free, read-id reuse and a core reset). The second steps the admission grant, chain build, publish with its delayed set-live, match with its claim bypass and release, retire and quarantine cycle by cycle. Both check segment ownership, data, per-read order, exactly-once drain and free, and deadlock.
 
-*What the models leave out, what they found, what their writer had to decide, and the tests made from their counterexamples are filled in here from the models.*
+Both Murphi models pass: the message model in 2.8 million states and the pipeline model in 5.5 million, each in about two minutes on four threads. Each fault that the design guards against is kept in the models behind a switch, and ``make model`` checks that the model finds it when it is switched back in: setting a read live at the QP row read, dropping the publish bypass, the busy bit at grant, the claim bypass, the suppression of a long packet's extra beats, the claim release, or the relaxed opcode check. To stay under five minutes the pipeline model has one-segment reads, at most three descriptors a run, and no core reset, opcode check or bad acknowledge, and the message model allows one core reset a run and two slots in place of four. The models assume two duties of the neighbours, which the interface states: the transport does not reuse a PSN range on a QP while responses from its last use can still arrive, and the back end acknowledges each read once. The page Models, with the models themselves, gives the full list of what they check and leave out, and the bench cases made from their counterexamples. The drain sizing there shows that eight beats of FIFO hold 997 beats a thousand cycles for a loop of five or six cycles.
 
 Verification
 ------------
