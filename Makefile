@@ -21,14 +21,22 @@ all: synth
 
 include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
+-include checks/checks.mk
 -include model/model.mk
 
 # Sign-off
 # The full run reads the final layout, which the later stages of the flow write.
 SIGNOFF_CONFIG := signoff/rpb.toml
 
+# The project's own checks run after the command, and each one's failure fails
+# the target, whatever the command's verdict.
 signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	for check in check-rules check-clock check-vt check-scan-shift check-xprop; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 signoff-early: $(BUILD)/place/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def
