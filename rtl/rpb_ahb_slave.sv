@@ -30,6 +30,14 @@ module rpb_ahb_slave (
 
   localparam logic [31:0] ID_VALUE = 32'h5250_4201;
 
+  // A fabric reset reaches this logic through its synchronizer a few cycles
+  // after the pin falls, while the bus master is already in reset and drives
+  // no valid write data. The request is therefore raised only after the write
+  // data has been held for longer than that, so a fabric reset that began
+  // before or during the data phase closes the ports first and abandons the
+  // access instead of writing stale bus data.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd5;
+
   typedef enum logic [2:0] {
     IDLE,
     START,
@@ -50,6 +58,7 @@ module rpb_ahb_slave (
   logic        hreadyout_q;
   logic        hresp_q;
   logic [31:0] hrdata_q;
+  logic [2:0]  settle;
 
   // address phase decode
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && ports_en;
@@ -76,7 +85,7 @@ module rpb_ahb_slave (
       START: begin
         if (core_in_reset) begin
           state_next = ERROR_FIRST;
-        end else if (ports_en && !acknowledge) begin
+        end else if (ports_en && !acknowledge && (settle == SETTLE_CYCLES)) begin
           state_next = WAIT;
         end
       end
@@ -110,13 +119,24 @@ module rpb_ahb_slave (
     end
   end
 
+  // settle count in START
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= '0;
+    end else if (state != START) begin
+      settle <= '0;
+    end else if (settle != SETTLE_CYCLES) begin
+      settle <= settle + 3'd1;
+    end
+  end
+
   // held request for the core side
   always_ff @(posedge clk) begin
     if (accepting && (state_next == START)) begin
       request_word <= word;
       request_write <= ahb_hwrite;
     end
-    if ((state == START) && (state_next == WAIT)) begin
+    if ((state == START) && (settle == '0)) begin
       request_wdata <= ahb_hwdata[11:0];
     end
   end
