@@ -338,7 +338,7 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
      - ``SLOT_STALLS``
      - cycles in which the queue head waited for a QP slot
 
-A read of a counter returns its value before any event of the core cycle in which the read reaches it. A clear in the same cycle as an event leaves the counter at 1, so no event is lost.
+Every event is counted within 80 core cycles of the port transfer that completes it. ``BEATS_LANDED`` counts a placed packet's beats one per cycle from the cycle in which the packet lands, because a packet's beats count only once it is known to be placed, so its transfer is the packet's last beat. A read of a counter returns its value before any event of the core cycle in which the read reaches it. A clear in the same cycle as an event leaves the counter at 1, so no event is lost.
 
 Test
 ----
