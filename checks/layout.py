@@ -103,7 +103,7 @@ class Lef:
                 self._layer(words[1], lines)
             elif words[0] == "VIA" and len(words) >= 2:
                 self._via(words[1], lines)
-            elif words[0] == "MACRO":
+            elif words[0] == "MACRO" and len(words) == 2:
                 self._macro(words[1], lines)
 
     def _layer(self, name, lines):
