@@ -180,14 +180,18 @@ def main():
     layer_h = config["pin_layer_horizontal_edge"]
     layer_v = config["pin_layer_vertical_edge"]
 
+    # The notch's routing blockage starts at its edge, so pins there stop a
+    # little short of it: pins that touched it came out overlapping by a few nm.
+    gap = float(config["pin_notch_gap"])
+
     # rsp_ along the notch's horizontal inner edge, from the inner corner outwards
     spread(by_edge.get("notch_horizontal", []), notch_x + clearance, die_w - clearance, 0,
            x_pitch, x_track,
-           lambda name, x: (name, layer_h, x, notch_y - depth / 2, x_pitch / 2, depth))
+           lambda name, x: (name, layer_h, x, notch_y - gap - depth / 2, x_pitch / 2, depth))
     # desc_ and flow_ up the notch's vertical inner edge, from the inner corner
     spread(by_edge.get("notch_vertical", []), notch_y + clearance, die_h - clearance,
            int(config["pin_notch_vertical_pitch_tracks"]), y_pitch, y_track,
-           lambda name, y: (name, layer_v, notch_x - depth / 2, y, depth, y_pitch / 2))
+           lambda name, y: (name, layer_v, notch_x - gap - depth / 2, y, depth, y_pitch / 2))
     # drn_ and ack_ on the bottom edge, centred on the drain hub
     bottom = by_edge.get("bottom", [])
     bottom_pitch = x_pitch * int(config["pin_bottom_pitch_tracks"])

@@ -1,11 +1,11 @@
-# Physical flow: floorplan, placement and global route
+# Physical flow: floorplan, placement, clock tree, routing and the final layout
 
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_NETLIST_STAMP ?= $(SYNTH_STAMP)
 FLOW_SDC ?= constraints/func.sdc
-FLOW_SETTINGS := $(sort $(wildcard flow/settings/*.tcl))
+# Settings by stage: a stage is redone only when those that it reads change
+FLOW_SETTINGS := $(addprefix flow/settings/,kit.tcl floorplan.tcl power.tcl rules.tcl place.tcl route.tcl)
 FLOW_COMMON := flow/libraries.tcl flow/settings.py tools/pnr.mk $(FLOW_SETTINGS)
-PNR_THREADS ?= $(THREADS)
 
 # A trial die {width height} in um, in place of the outline formula
 FLOW_DIE ?=
@@ -13,6 +13,9 @@ FLOW_DIE ?=
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 GRT_DIR := $(BUILD)/grt
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 
 FLOORPLAN_STAMP := $(call stamp_of,$(FLOORPLAN_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/floorplan.py \
   flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/notch.tcl flow/taps.tcl flow/pdn.tcl \
@@ -21,18 +24,31 @@ PLACE_STAMP := $(call stamp_of,$(PLACE_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/plac
   flow/scan_stitch.tcl flow/report.tcl flow/ir.tcl,$(FLOORPLAN_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
 GRT_STAMP := $(call stamp_of,$(GRT_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/grt.tcl flow/report.tcl,\
   $(PLACE_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
+CTS_STAMP := $(call stamp_of,$(CTS_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/settings/cts.tcl flow/cts.tcl flow/corners.tcl flow/padding.tcl \
+  flow/report.tcl $(PNR_HOOKS),$(PLACE_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
+ROUTE_STAMP := $(call stamp_of,$(ROUTE_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/settings/cts.tcl flow/settings/detail.tcl flow/route.tcl flow/corners.tcl flow/padding.tcl \
+  flow/report.tcl $(PNR_HOOKS),$(CTS_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
+FINAL_STAMP := $(call stamp_of,$(FINAL_DIR),flow/gds.py flow/settings/kit.tcl,$(ROUTE_STAMP))
 
-.PHONY: floorplan place grt check-floorplan pictures
+.PHONY: floorplan place grt cts route final check-floorplan pictures
 
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 	@cat $(PLACE_DIR)/timing.txt
 grt: $(GRT_STAMP)
 	@cat $(GRT_DIR)/timing.txt
+cts: $(CTS_STAMP)
+	@cat $(CTS_DIR)/timing.txt $(CTS_DIR)/hold.txt
+route: $(ROUTE_STAMP)
+	@cat $(ROUTE_DIR)/timing.txt $(ROUTE_DIR)/hold.txt
+final: $(FINAL_STAMP)
 
 $(FLOORPLAN_DIR)/$(TOP).def $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_STAMP)
 $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/$(TOP).odb: $(PLACE_STAMP)
 $(GRT_DIR)/$(TOP).def $(GRT_DIR)/$(TOP).odb: $(GRT_STAMP)
+$(CTS_DIR)/$(TOP).odb: $(CTS_STAMP)
+$(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def: $(ROUTE_STAMP)
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds: $(FINAL_STAMP)
 
 $(FLOORPLAN_STAMP): $(FLOW_NETLIST_STAMP)
 	rm -rf $(FLOORPLAN_DIR)
@@ -61,6 +77,32 @@ $(GRT_STAMP): $(PLACE_STAMP)
 	  || { tail -20 $(GRT_DIR)/grt.log; exit 1; }
 	touch $@
 
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -rf $(CTS_DIR)
+	mkdir -p $(CTS_DIR)
+	RPB_OUT=$(CTS_DIR) RPB_IN=$(PLACE_DIR)/$(TOP).odb RPB_SDC=$(FLOW_SDC) \
+	  $(call pnr_run,flow/cts.tcl,$(CTS_DIR)/cts.log) > /dev/null \
+	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -rf $(ROUTE_DIR)
+	mkdir -p $(ROUTE_DIR)
+	RPB_OUT=$(ROUTE_DIR) RPB_IN=$(CTS_DIR)/$(TOP).odb RPB_SDC=$(FLOW_SDC) \
+	  $(call pnr_run,flow/route.tcl,$(ROUTE_DIR)/route.log) > /dev/null \
+	  || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	touch $@
+
+# The final database, netlist and DEF come from the routed stage; the GDS is
+# merged from the DEF with the kit's cell layouts.
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	cp $(addprefix $(ROUTE_DIR)/$(TOP).,odb def v sdc spef) $(FINAL_DIR)/
+	python3 flow/gds.py --def $(FINAL_DIR)/$(TOP).def --out $(FINAL_DIR)/$(TOP).gds --work $(FINAL_DIR)/gds \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	touch $@
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_STAMP)
 	python3 checks/floorplan_check.py --def $(PLACE_DIR)/$(TOP).def \
@@ -71,6 +113,21 @@ pictures: $(PLACE_STAMP)
 	  $(VIEWER) flow/picture.tcl > /dev/null
 	RPB_DEF=$(abspath $(PLACE_DIR)/$(TOP).def) RPB_PICTURE=$(abspath $(PLACE_DIR)/$(TOP).png) \
 	  $(VIEWER) flow/picture.tcl > /dev/null
+
+# Layout and congestion after global route, also when the stage failed on overflow
+MACRO_LEFS = $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeram_256x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: grt-pictures
+grt-pictures:
+	RPB_DEF=$(abspath $(GRT_DIR)/$(TOP).def) RPB_PICTURE=$(abspath $(GRT_DIR)/$(TOP).png) \
+	  $(VIEWER) flow/picture.tcl > /dev/null
+	python3 flow/congestion_picture.py --def $(GRT_DIR)/$(TOP).def --report $(GRT_DIR)/congestion.rpt \
+	  --lef $(MACRO_LEFS) --out $(GRT_DIR)/congestion.png
+
+.PHONY: route-pictures
+route-pictures: $(ROUTE_STAMP)
+	python3 flow/congestion_picture.py --def $(ROUTE_DIR)/$(TOP).def --report $(ROUTE_DIR)/congestion.rpt \
+	  --lef $(MACRO_LEFS) --out $(ROUTE_DIR)/congestion.png
 
 # The check must fail on a floorplan case that breaks each target
 .PHONY: check-floorplan-case

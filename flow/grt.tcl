@@ -12,18 +12,32 @@ read_sdc $::env(RPB_SDC)
 source $kit_rc
 set_layer_rc -layer M8 -resistance $kit_rc_m8
 set_layer_rc -layer M9 -resistance $kit_rc_m9
+set_dont_use $kit_dont_use
 
 set_routing_layers -signal $route_signal_layers -clock $rules_clock_layers
-set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
-global_route -allow_congestion -verbose \
-  -congestion_report_file $out/congestion.rpt \
-  -guide_file $out/rpb_top.guide
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion_first.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $out/slack_first.txt
+
+# Repair on routed parasitics, then route again from scratch. An incremental
+# update of the first route only rips up around the new buffers and left more
+# overflow and longer detours than a second full route.
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+detailed_placement
+check_placement
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
+write_guides $out/rpb_top.guide
 
 estimate_parasitics -global_routing
 source $flow_dir/report.tcl
 
 write_db $out/rpb_top.odb
 write_def $out/rpb_top.def
+write_verilog $out/rpb_top.v
 
 # Overflow fails the stage once the database is saved for a look
 set congested 0

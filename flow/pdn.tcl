@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M8 and M9 mesh, macro pins joined from M9
+# Power grid: M1 and M2 rails, M9 straps, macro pins joined from M9
 
 add_global_connection -net $pdn_power_net -pin_pattern {^VDD$} -power
 add_global_connection -net $pdn_ground_net -pin_pattern {^VSS$} -ground
@@ -28,24 +28,96 @@ add_pdn_stripe -grid rails -layer M9 -width $pdn_m9_width -pitch $m9_pitch \
 add_pdn_connect -grid rails -layers {M1 M2}
 add_pdn_connect -grid rails -layers {M2 M9} -ongrid {M6 M7} -min_width_layers {M6 M7}
 
-# M8 runs parallel to the rails, so its straps lie midway between two rails
-# and are narrow enough to keep spacing to the stacks' M8 pads. In the rails'
-# own grid pdngen takes them for walls between the rails and M9 and fails its
-# channel repair, so they form a grid of their own.
-set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / double($micron)}]
-set m8_offset [expr {($pdn_m8_first_row + 0.5) * $row_height - $pdn_m8_width / 2.0}]
-set m8_pitch [expr {$pdn_m8_pitch_rows * $row_height}]
-set m8_spacing [expr {$pdn_m8_pitch_rows * $row_height / 2.0 - $pdn_m8_width}]
-define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width $pdn_m8_width -pitch $m8_pitch \
-  -spacing $m8_spacing -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid mesh -layer M9 -width $pdn_m9_width -pitch $m9_pitch \
-  -offset $m9_offset -starts_with POWER
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
-
+# No M8 straps: M8 runs parallel to the rails, and a strap between two rails
+# left its M8-M9 cuts too close to those of the rails' stacks (about 17,000
+# V8 spacing markers at detailed routing). The stacks join the rails to M9
+# directly, and the parent feeds the block on M9.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M9} -ongrid {M6 M7} -min_width_layers {M6 M7}
 
 pdngen
+
+# Where an M9 strap overhangs the end of a macro's M4 pin, pdngen clips the
+# stack to the pin. In some of the clipped stacks the M5-M6 and M6-M7 cuts no
+# longer overlap, and the M6 pad between them breaks the rectangle and spacing
+# rules. Those stacks go; the pin keeps the stacks under the other straps.
+proc box_bucket {y micron} {
+  return [expr {int($y / $micron)}]
+}
+
+# Region of a shape, if it lies in one
+proc region_of {box regions micron} {
+  set key [box_bucket [$box yMin] $micron]
+  foreach bucket [list [expr {$key - 1}] $key [expr {$key + 1}]] {
+    if {![dict exists $regions $bucket]} {
+      continue
+    }
+    foreach region [dict get $regions $bucket] {
+      lassign $region x0 y0 x1 y1 index
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        return $index
+      }
+    }
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set strap_width [expr {round($pdn_m9_width * $micron)}]
+set reach [expr {round(0.05 * $micron)}]
+set removed 0
+foreach net_name [list $pdn_power_net $pdn_ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set regions [dict create]
+    set index 0
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via8_9_* [[$box getBlockVia] getName]]
+          && [$box xMax] - [$box xMin] < $strap_width} {
+        set region [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMax] + $reach}] $index]
+        dict lappend regions [box_bucket [$box yMin] $micron] $region
+        incr index
+      }
+    }
+    if {$index == 0} {
+      continue
+    }
+
+    set cuts [dict create]
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set name [[$box getBlockVia] getName]
+      if {[string match via5_6_* $name] || [string match via6_7_* $name]} {
+        set index [region_of $box $regions $micron]
+        if {$index ne ""} {
+          dict lappend cuts $index [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set broken [dict create]
+    dict for {index spans} $cuts {
+      if {[llength $spans] == 2} {
+        lassign $spans first second
+        if {[lindex $first 1] <= [lindex $second 0] || [lindex $second 1] <= [lindex $first 0]} {
+          dict set broken $index 1
+        }
+      }
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2 M9}} {
+        continue
+      }
+      set index [region_of $box $regions $micron]
+      if {$index ne "" && [dict exists $broken $index]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "pdn: removed $removed shapes of clipped macro stacks"
+
 check_power_grid -net $pdn_power_net
 check_power_grid -net $pdn_ground_net

@@ -16,7 +16,12 @@ set_routing_layers -signal $route_signal_layers -clock $rules_clock_layers
 set_dont_use $kit_dont_use
 source $flow_dir/padding.tcl
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Routability-driven placement runs its own global routes, so it gets the
+# global-route stage's layer adjustments.
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 write_db $out/global.odb
 source $flow_dir/scan_stitch.tcl
 

@@ -53,3 +53,102 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 1,157
      - not run
      - 63,870
+   * - grt_head48
+     - 70,903 cells, 22,650 flops
+     - global route, overflow
+     - +42 / +380
+     - 0
+     - +42
+     - -179
+     - not run
+     - 1,637
+     - not run
+     - 63,824
+   * - grt_repair
+     - 70,903 cells, 22,650 flops
+     - global route, overflow
+     - +42 / +380
+     - 0
+     - +42
+     - -161
+     - not run
+     - 533
+     - not run
+     - 63,888
+   * - grt_keep
+     - 71,767 cells, legs kept
+     - global route, overflow
+     - +55 / +428
+     - 0
+     - +55
+     - -44
+     - not run
+     - 1,710
+     - not run
+     - 63,897
+   * - grt_keep_repair
+     - 71,767 cells, legs kept
+     - global route, overflow
+     - +55 / +428
+     - 0
+     - +55
+     - +62
+     - not run
+     - 222
+     - not run
+     - 63,946
+   * - grt_channel16
+     - 71,767 cells, legs kept
+     - global route, overflow
+     - +68 / +394
+     - 0
+     - +68
+     - +41
+     - not run
+     - 206
+     - not run
+     - 63,940
+   * - grt_upper_layers
+     - 71,767 cells, legs kept
+     - global route, overflow
+     - +68 / +394
+     - 0
+     - +68
+     - +97
+     - not run
+     - 160
+     - not run
+     - 63,944
+   * - grt_routability
+     - 71,767 cells, legs kept
+     - global route, overflow in the M3 margin
+     - +47 / +399
+     - 0
+     - +47
+     - -21
+     - not run
+     - 75
+     - not run
+     - 63,929
+   * - route_pdn
+     - 71,767 cells, legs kept
+     - detailed route, 22,733 violations (grid and notch pins)
+     - +47 / +399
+     - 0
+     - +47
+     - -23 (after the tree)
+     - slow +24, fast +9 (after the tree)
+     - 6 (after the tree)
+     - 22,733
+     - 64,627
+   * - route_first
+     - 71,767 cells, legs kept
+     - GDS
+     - +77 / +389
+     - 0
+     - +77
+     - -34 (before the tree)
+     - slow +40.5, fast +13.1 (extracted)
+     - 130 before the tree, 77 after
+     - 0
+     - 65,582

@@ -32,6 +32,7 @@ set pin_edges {
 set pin_layer_horizontal_edge M5
 set pin_layer_vertical_edge M4
 set pin_depth 0.3
+set pin_notch_gap 0.1
 set pin_corner_clearance 3.0
 set pin_bottom_offset_from_notch -80.0
 set pin_bottom_pitch_tracks 5
@@ -40,7 +41,9 @@ set pin_notch_vertical_pitch_tracks 10
 
 # Macro channels and halos in um
 set macro_halo 2.0
-set macro_bank_channel 14.0
+# Each channel takes the pins of both macros of its bank, and the near column of
+# the lower leg also folds the leg's read data in its own, so 16 um.
+set macro_bank_channel 16.0
 set macro_edge_margin 0.0
 set macro_lower_gaps {0.25 0.15 0.60}
 set macro_upper_right_gap 18.0

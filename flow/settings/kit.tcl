@@ -20,6 +20,9 @@ set kit_corner SS
 set kit_vts "RVT LVT SLVT"
 set kit_lib_groups "AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib"
 
+# fast corner for hold: FF, 0.77 V, 0 C. The fakerams have one view, used at both.
+set kit_fast_lib_groups "AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib"
+
 # M8 and M9 have no resistance in the platform; values from the extraction rules
 set kit_rc_m8 8.4e-3
 set kit_rc_m9 8.9e-3

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, mesh on M8 and M9
+# Power grid: M1 and M2 rails, straps on M9
 
 set pdn_power_net VDD
 set pdn_ground_net VSS
@@ -10,14 +10,6 @@ set pdn_rail_width 0.018
 # keep the same place among the reserved tracks.
 set pdn_m9_width 0.8
 set pdn_m9_pitch_tracks 64
-
-# M8 straps in rows from the core's bottom edge
-set pdn_m8_width 0.096
-set pdn_m8_first_row 7
-set pdn_m8_pitch_rows 40
-
-# Cut pitches that keep the deck's via spacing on the upper layers
-set pdn_cut_pitch_m8_m9 0.114
 
 # IR estimate at the typical supply
 set pdn_ir_voltage 0.70

@@ -1,0 +1,275 @@
+# Clock tree for clk_core and clk_fab, with the SRAMs on the register tree
+
+set flow_dir [file dirname [file normalize [info script]]]
+foreach stage {kit floorplan power rules place route cts} {
+  source $flow_dir/settings/$stage.tcl
+}
+set out $::env(RPB_OUT)
+
+read_db $::env(RPB_IN)
+source $flow_dir/corners.tcl
+read_sdc $::env(RPB_SDC)
+source $kit_rc
+set_layer_rc -layer M8 -resistance $kit_rc_m8
+set_layer_rc -layer M9 -resistance $kit_rc_m9
+set_routing_layers -signal $route_signal_layers -clock $rules_clock_layers
+set_dont_use $kit_dont_use
+source $flow_dir/padding.tcl
+
+# Options that only the router in use takes
+set cts_tool_options {}
+if {[info exists ::env(RPB_TOOL_HOOKS)]} {
+  source $::env(RPB_TOOL_HOOKS)
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAM clock pins off the tree
+# The tree builder would put the 22 macros on a tree of their own and clock
+# them well ahead of the registers, which costs hundreds of hold buffers.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $cts_macro_clock_pin]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "cts: [$inst getName] has no clock"
+  }
+  lappend macro_pins [list $pin [$net getName]]
+  $pin disconnect
+}
+
+# Trunk wires are priced on M6 and M7, where the rules put them
+set_wire_rc -clock -layer M6
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_tool_options
+
+# Register leaves of a tree: nets reached from the root through tree
+# buffers alone, gated branches left out, that drive register clock pins
+proc tree_leaves {root_name buffers} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set queue [list [$block findNet $root_name]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set register_sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $buffers} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock]} {
+        incr register_sinks
+      }
+    }
+    if {$register_sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival_at {iterm} {
+  set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    return ""
+  }
+  return $arrival
+}
+
+# Buffer chain from a tree net to a macro clock pin, one buffer every
+# spacing um along the path from the tree net's driver (tx, ty) to the pin
+proc build_chain {pin tree_net tx ty spacing master prefix} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  lassign [$pin getAvgXY] found x y
+  set length [expr {abs($x - $tx) + abs($y - $ty)}]
+  set count [expr {max(1, int(ceil($length / ($spacing * $micron))))}]
+  set chain {}
+  set input $tree_net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set along [expr {$length * $stage / double($count)}]
+    set run_x [expr {abs($x - $tx)}]
+    if {$along <= $run_x} {
+      set bx [expr {$tx + ($x >= $tx ? 1 : -1) * $along}]
+      set by $ty
+    } else {
+      set bx $x
+      set by [expr {$ty + ($y >= $ty ? 1 : -1) * ($along - $run_x)}]
+    }
+    set buffer [odb::dbInst_create $block $master "${prefix}_$stage"]
+    $buffer setLocation [expr {int($bx)}] [expr {int($by)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${prefix}_${stage}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    lappend chain $buffer $net
+    set input $net
+  }
+  $pin connect $input
+  return $chain
+}
+
+proc remove_chain {pin chain} {
+  $pin disconnect
+  foreach {buffer net} $chain {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# SRAMs onto the register tree
+# Each macro hangs on a chain of buffers from a tree net: the parent net of
+# the leaf driver nearest the macro, or one of its ancestors, whichever brings
+# the macro's arrival nearest the mean arrival at the registers. The upper-left
+# banks have few registers near them, so theirs start higher up the tree.
+set tree_buffers [concat $cts_buffers $cts_root_buffer]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set leaves_by_root [dict create]
+set target_by_root [dict create]
+foreach entry $macro_pins {
+  lassign $entry pin root
+  if {[dict exists $leaves_by_root $root]} {
+    continue
+  }
+  set leaves [tree_leaves $root $tree_buffers]
+  set total 0.0
+  set count 0
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set arrival [arrival_at $iterm]
+        if {$arrival ne ""} {
+          set total [expr {$total + $arrival}]
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    error "cts: no clocked register under $root"
+  }
+  dict set leaves_by_root $root $leaves
+  dict set target_by_root $root [expr {$total / $count}]
+  puts [format "cts: %s registers arrive at %.1f ps on average, %d pins" $root [expr {$total / $count}] $count]
+}
+
+set buffer_master [$db findMaster $cts_macro_buffer]
+set micron [$block getDbUnitsPerMicron]
+set index 0
+foreach entry $macro_pins {
+  lassign $entry pin root
+  set target [expr {[dict get $target_by_root $root] + $cts_macro_lag}]
+  lassign [$pin getAvgXY] found x y
+  set best_distance -1
+  foreach leaf [dict get $leaves_by_root $root] {
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set nearest $driver
+    }
+  }
+  if {$best_distance < 0} {
+    error "cts: no buffered register leaf under $root"
+  }
+
+  set driver $nearest
+  set best ""
+  for {set level 1} {$level <= $cts_macro_levels} {incr level} {
+    set tree_net [[[$driver getInst] findITerm A] getNet]
+    set tree_driver [driver_of $tree_net]
+    if {$tree_driver eq "NULL"} {
+      break
+    }
+    lassign [$tree_driver getAvgXY] found tx ty
+    set chain [build_chain $pin $tree_net $tx $ty $cts_macro_spacing $buffer_master "clkmacro_${index}_try"]
+    estimate_parasitics -placement
+    set arrival [arrival_at $pin]
+    remove_chain $pin $chain
+    if {$arrival ne "" && ($best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target))} {
+      set best [list $arrival $tree_net $tx $ty]
+    }
+    if {[[[$tree_driver getInst] getMaster] getName] ni $tree_buffers} {
+      break
+    }
+    set driver $tree_driver
+  }
+  if {$best eq ""} {
+    error "cts: no clock arrival for [[$pin getInst] getName]"
+  }
+  lassign $best arrival tree_net tx ty
+  set chain [build_chain $pin $tree_net $tx $ty $cts_macro_spacing $buffer_master "clkmacro_$index"]
+  puts [format "cts: %s on %s through %d buffers, %.1f um, arrives at %.1f ps against %.1f" \
+    [[$pin getInst] getName] [$tree_net getName] [expr {[llength $chain] / 2}] \
+    [expr {(abs($tx - $x) + abs($ty - $y)) / double($micron)}] $arrival $target]
+  incr index
+}
+global_connect
+detailed_placement
+
+# The tree is evened out with the macros on it
+if {[info procs tool_balance_clock_tree] ne ""} {
+  tool_balance_clock_tree
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $macro_pins {
+  lassign $entry pin root
+  puts [format "cts: %s clock arrives at %.1f ps" [[$pin getInst] getName] [arrival_at $pin]]
+}
+
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(RPB_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out/skew_tree.txt
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source $flow_dir/report.tcl
+report_clock_skew -digits 1 > $out/skew.txt
+report_clock_skew -hold -digits 1 >> $out/skew.txt
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -format end -group_path_count 3 -digits 1 >> $out/hold.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+
+write_db $out/rpb_top.odb
+write_def $out/rpb_top.def
+write_verilog $out/rpb_top.v
+write_sdc $out/rpb_top.sdc

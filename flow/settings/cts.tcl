@@ -1,0 +1,25 @@
+# Clock tree
+
+# SLVT buffers: the register tree is ten levels deep, and with LVT its
+# insertion delay came within 20 ps of the 350 ps limit before routing.
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# The tree aims at 50 ps of skew, leaving 30 ps of the 80 ps limit for routing
+set cts_max_skew 50
+
+# Each SRAM hangs on the register tree by a chain of buffers from a net up
+# to this many levels above the nearest leaf, one buffer every 40 um
+set cts_macro_clock_pin clk
+set cts_macro_buffer BUFx8_ASAP7_75t_SL
+set cts_macro_levels 8
+set cts_macro_spacing 40
+
+# The chains aim this much after the registers' mean arrival. Aimed at the
+# mean, the routed macros came out up to 30 ps ahead of the registers, which
+# set the skew and cost the write data into the far banks setup time.
+set cts_macro_lag 20
+
+# Hold at both corners, with margin for the later routing
+set cts_hold_margin 10
+set cts_setup_margin 0

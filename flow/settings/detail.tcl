@@ -1,0 +1,17 @@
+# Detailed routing, fill and extraction
+
+# Hold margin of the repair on global routes. With 10 ps, three write data
+# pins of bank 3 missed hold by up to 5 ps at the fast corner once extracted.
+set detail_hold_margin 20
+
+set detail_bottom_layer M2
+set detail_top_layer M7
+set detail_drc_limit 0
+
+# Decaps and fillers of each Vt, since a gap takes its neighbours' implant.
+# They go in before detailed routing, which then routes round their M1, and
+# the decaps keep the filler count near a tenth of what fillers alone take.
+set detail_fillers {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+set detail_rc_rules rcx_patterns.rules
