@@ -1,12 +1,17 @@
 # Place and route: laypnr, which takes OpenROAD's Tcl
 
-PNR_THREADS ?= 4
+# Placement and routing results depend on the thread count, so every run,
+# CI's too, uses the same number unless PNR_THREADS is given.
+PNR_THREADS ?= 8
 PNR_BIN ?= laypnr
 PNR_VERSION := $(shell $(PNR_BIN) -version 2>/dev/null)
 PNR = $(PNR_BIN) -threads $(PNR_THREADS) -no_splash -exit
 
+# Stages read options that only this tool takes from the hooks file
+PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
+
 # $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(PNR) -log $(2) $(1)
+pnr_run = RPB_TOOL_HOOKS=$(PNR_HOOKS) $(PNR) -log $(2) $(1)
 
 # Layout pictures come from OpenROAD's viewer, which reads the DEF
 VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
