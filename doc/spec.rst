@@ -500,7 +500,7 @@ Size
 
 Clock-gated registers need almost no logic of their own, while the bitmaps and their selections need one to three cells a bit. We expect about 56,000 cells at READS = 64 and about 49,000 at READS = 48, before clock-tree, hold and repair buffers. Each read more adds about 440 cells, nearly all of it in the bitmaps, so ``READS`` can bring the count to the planned 48,000 instances without cutting any function. With a scan flop of 0.36 um² and about 0.1 um² a logic cell, the cell area comes to about 10,000 um² at READS = 48 and 11,500 um² at READS = 64. These are the plan's estimates. The first synthesis at two ``READS`` settings measures them, and ``READS`` is set from it.
 
-*The cell counts and areas of the first synthesis at both settings, and the chosen READS, are filled in here from its run record.*
+The first synthesis gave 79,584 instances at READS = 64 and 70,903 at READS = 48 (run record synth_reads), both well above this estimate. About 15,000 of them are inverters on the outputs of the single-output scan flip-flops, and the drain's eight-beat FIFO holds about 4,400 flip-flops. READS is therefore 48, the setting nearest the plan. With the leg buses of the data buffer kept apart the count is 71,767.
 
 Clock tree, scan and power
 --------------------------
@@ -544,7 +544,7 @@ The limit is 2.5% per rail, and we size the grid for at most about 2.0% in total
 
 The densest load is the logic at the spine and hub. We take it at 3.5 W/mm², which is 50 mW over its 10,000 um² of cells at 70% local density, so a VDD rail (one per 0.54 um of rows) carries 2.7 uA a micron. With a via stack every s um along each rail, where an M9 strap crosses it, a stack carries 2.7 s uA through about 81 ohm (V2 to V8, single cuts). The rail itself (M1 and M2 in parallel, about 28 ohm a micron) drops i r s²/8 midway between stacks, with i the current and r the resistance per micron. At s = 10 um that is 2.2 mV in the stack and 0.9 mV in the rail, 0.45% in all, and at s = 20 um it is 1.2%. Over the macros a 256x256 draws 12.9 mA through its 110 VDD stripes on M4, and at s = 10 um each stack down to M4 carries about 30 uA, for about 0.25% in all. The M9 straps of each net are therefore placed about 10 um apart. That keeps the block's own drop near 0.5% and leaves the rest of the 2.0% for uneven feeding of the straps and for what this simple model leaves out. These figures rest on the platform's RC values rather than the sign-off command's values, and the IR check on the routed block gives the real ones.
 
-*The IR check on the routed block is not yet run. Its figure is filled in here from its run record.*
+The sign-off drop check has not yet run on the routed block. The flow's own analysis at placement, with the macro figures and 50 mW of logic spread over the placed cells at 0.70 V, gives 0.27% on VDD and 0.26% on VSS (run record place_channel14), an estimate that the workload's measured power will replace.
 
 Protocol models
 ---------------
