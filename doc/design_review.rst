@@ -125,3 +125,33 @@ Second review
      - serious
      - The grid is sized from the start for the macros plus 50 mW of logic at the spine and hub, for at most about 2.0% in total.
      - IR check on the routed block, not yet run
+
+Later changes
+-------------
+
+Work after the reviews changed the design in four places. Each change was worked through the same way, with the case that it answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 36 16
+
+   * - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - The match needed a 256-way select of the busy bits and the row's read id, and an unwritten QP row made the four-state simulation unknown.
+     - minor
+     - A slot counts when a read is live with this QP and slot in the per-read flops, and the match takes only the start PSN from the row. The delayed set-live makes this equal to the plan's check. The pipeline model keeps the stale-row case behind a switch and finds it when set-live is not delayed.
+     - ``test=window``, ``test=duplicate``, the pipeline model
+   * - With ``scan_mode`` held at 0, placement still timed ``rst_core_n`` to ``drn_tvalid`` and the flow outputs, 308 ps short, through the consensus term that synthesis added to the scan bypass mux.
+     - serious
+     - The bypass is an OR gated by ``scan_mode``, and the port enables come from their flops in every mode.
+     - placement timing in every run since, early sign-off
+   * - A fabric reset in the first cycle of a write's data phase let the slave write the value that the master, already in reset, left on the bus.
+     - serious
+     - The slave captures the write data in the first cycle of the data phase and raises its request five fabric cycles later, so such a reset closes the slave first and abandons the access.
+     - ``test=reset_fab``
+   * - Synthesis regrouped the eight-bank read fold across legs and pulled bank 3's read data across the whole lower leg, which overflowed M6 there.
+     - serious
+     - The three leg buses are kept apart in synthesis, with no register added.
+     - global route runs in the run records
