@@ -183,7 +183,7 @@ set micron [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $macro_pins {
   lassign $entry pin root
-  set target [expr {[dict get $target_by_root $root] + $cts_macro_lag}]
+  set target [dict get $target_by_root $root]
   lassign [$pin getAvgXY] found x y
   set best_distance -1
   foreach leaf [dict get $leaves_by_root $root] {

@@ -126,6 +126,13 @@ tracks:
 The M2 rails reach M9 by via stacks under every M9 strap, which is why M3
 capacity in that channel is 11 to 13 tracks a gcell instead of 14.
 
+With the current RTL (71,043 cells) and the power grid of the routing runs
+(no M8 straps), the same stage leaves 5 gcells in the M3 margin and misses
+by 24 ps (``route_final`` in the run table):
+
+.. image:: grt_final.png
+   :width: 480
+
 What is open
 ------------
 

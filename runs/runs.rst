@@ -152,3 +152,36 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 130 before the tree, 77 after
      - 0
      - 65,582
+   * - route_final
+     - 71,043 cells, legs kept
+     - GDS
+     - +50 / +453
+     - 0
+     - +50
+     - -24 (before the tree)
+     - slow +29.4, fast +13.6 (extracted)
+     - 5 before the tree, 9 after
+     - 0
+     - 65,396
+   * - route_macro_lag
+     - 71,043 cells, legs kept
+     - GDS
+     - +50 / +453
+     - 0
+     - +50
+     - not run
+     - slow +31.7, fast +20.3 (extracted)
+     - 7 after the tree
+     - 0
+     - 65,564
+   * - route_single_cut
+     - 71,043 cells, legs kept
+     - detailed route, 107,050 violations (M6 minimum area of the grid)
+     - +64 / not kept
+     - 0
+     - +64
+     - not run
+     - not run
+     - not run
+     - 107,050
+     - not kept

@@ -15,11 +15,6 @@ set cts_macro_buffer BUFx8_ASAP7_75t_SL
 set cts_macro_levels 8
 set cts_macro_spacing 40
 
-# The chains aim this much after the registers' mean arrival. Aimed at the
-# mean, the routed macros came out up to 30 ps ahead of the registers, which
-# set the skew and cost the write data into the far banks setup time.
-set cts_macro_lag 20
-
 # Hold at both corners, with margin for the later routing
 set cts_hold_margin 10
 set cts_setup_margin 0
