@@ -50,22 +50,15 @@ reason = "both edges of each reset pass a two-flop synchronizer in its own domai
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_slave.request", "u_regs.u_core.acknowledge", "u_regs.u_core.irq", "u_reset.u_core.ports_open", "u_reset.u_fab.ports_open"]
+from = ["u_regs.u_slave.request", "u_regs.u_core.acknowledge", "u_regs.u_core.irq", "u_reset.u_core.ports_open"]
 modes = ["func"]
-reason = "four-phase register handshake, interrupt and the reset views of the other domain, each through rpb_sync"
+reason = "four-phase register handshake, interrupt and the core's reset seen by the fabric, each through rpb_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_slave.request_word", "u_regs.u_slave.request_write", "u_regs.u_slave.request_wdata", "u_regs.u_core.response_rdata"]
 modes = ["func"]
 reason = "register address, write data and read data are held stable from before the request toggles until the acknowledge returns"
-
-# Crossings in scan shift
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fab_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives reset straight into the logic on the shift clock"
 
 # Structure
 [[allow]]
