@@ -65,3 +65,13 @@ reason = "register address, write data and read data are held stable from before
 what = "unread_input"
 names = ["rsp_tkeep"]
 reason = "every response beat is written whole, so the interface leaves rsp_tkeep unused"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "desc_data[62]", "desc_data[63]"]
+reason = "no register holds write data above bit 11, AHB-Lite's NONSEQ and SEQ are taken alike so HTRANS[0] is not needed, and the descriptor's two reserved bits are ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the lockup latch where the scan chain passes from the clk_fab flops to the clk_core flops"
