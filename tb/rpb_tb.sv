@@ -334,7 +334,7 @@ module rpb_tb;
   int drain_count = 0;
   int place_latency_max = -1000;
   int latency_packets = 0;
-  int landed_history [128];
+  int landed_history [1024];
 
   // ------------------------------------------------------------------
   // Utilities
@@ -1190,7 +1190,7 @@ module rpb_tb;
     forever begin
       @(posedge clk_core);
       cycle++;
-      landed_history[7'(cycle)] = land_count;
+      landed_history[10'(cycle)] = land_count;
       if (core_in_reset) begin
         closed_checks();
       end else if (core_judge) begin
@@ -1546,7 +1546,7 @@ module rpb_tb;
     end
     for (int k = 0; k < EVENTS; k++)
       exp_cnt[k] = 0;
-    for (int i = 0; i < 128; i++)
+    for (int i = 0; i < 1024; i++)
       landed_history[i] = 0;
 
     $display("run %s, seed %0d, clk_core %0.3f ns, clk_fab %0.4f ns from %0.3f ns",

@@ -1050,7 +1050,7 @@
       base = land_count - int'(exp_cnt[EV_BEAT_LANDED]);
       for (int i = 0; i < 10; i++) begin
         start = cycle;
-        lowest = landed_history[7'(start - COUNT_LAG)] - base;
+        lowest = landed_history[10'(start - COUNT_LAG)] - base;
         drained_before = int'(exp_cnt[EV_BEAT_DRAINED]);
         reg_read(A_COUNTER + 12'(4 * EV_BEAT_LANDED), data);
         if (int'(data) < lowest || int'(data) > land_count - base)
@@ -1068,9 +1068,9 @@
 
       reg_write(A_CNT_CLEAR, 32'h1 << EV_BEAT_LANDED);
       reg_read(A_COUNTER + 12'(4 * EV_BEAT_LANDED), data);
-      if (int'(data) > land_count - landed_history[7'(start - COUNT_LAG)] + 1)
+      if (int'(data) > land_count - landed_history[10'(start - COUNT_LAG)] + 1)
         fail($sformatf("BEATS_LANDED read %0d after a clear, more than the %0d beats since", data,
-                       land_count - landed_history[7'(start - COUNT_LAG)]));
+                       land_count - landed_history[10'(start - COUNT_LAG)]));
     end
     auto_on = 1'b0;
     settle();
