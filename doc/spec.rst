@@ -544,7 +544,7 @@ The limit is 2.5% per rail, and we size the grid for at most about 2.0% in total
 
 The densest load is the logic at the spine and hub. We take it at 3.5 W/mm², which is 50 mW over its 10,000 um² of cells at 70% local density, so a VDD rail (one per 0.54 um of rows) carries 2.7 uA a micron. With a via stack every s um along each rail, where an M9 strap crosses it, a stack carries 2.7 s uA through about 81 ohm (V2 to V8, single cuts). The rail itself (M1 and M2 in parallel, about 28 ohm a micron) drops i r s²/8 midway between stacks, with i the current and r the resistance per micron. At s = 10 um that is 2.2 mV in the stack and 0.9 mV in the rail, 0.45% in all, and at s = 20 um it is 1.2%. Over the macros a 256x256 draws 12.9 mA through its 110 VDD stripes on M4, and at s = 10 um each stack down to M4 carries about 30 uA, for about 0.25% in all. The M9 straps of each net are therefore placed about 10 um apart. That keeps the block's own drop near 0.5% and leaves the rest of the 2.0% for uneven feeding of the straps and for what this simple model leaves out. These figures rest on the platform's RC values rather than the sign-off command's values, and the IR check on the routed block gives the real ones.
 
-The sign-off drop check has not yet run on the routed block. The flow's own analysis at placement, with the macro figures and 50 mW of logic spread over the placed cells at 0.70 V, gives 0.27% on VDD and 0.26% on VSS (run record place_channel14), an estimate that the workload's measured power will replace.
+The first whole sign-off run on the routed block (run record signoff_first) gave 1.53% static drop (10.7 mV) at 278.6 mW on the workload, of which 226.5 mW are the macros, fed over the M9 straps as block pins. The flow's own analysis at placement, with the macro figures and 50 mW of logic spread over the placed cells at 0.70 V, gives 0.27% on VDD and 0.26% on VSS (run record place_channel14), an estimate that the workload's measured power will replace.
 
 Protocol models
 ---------------
