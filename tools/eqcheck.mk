@@ -13,7 +13,7 @@ EQCHECK_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SE
 # chains, so the port is taken off the reference and off a copy of the netlist.
 # eqcheck refuses paths through a link and inputs in its working folder: the
 # job runs in the real folder behind build/, with its inputs in in/.
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_STAMP)
+equivalence: $(EQCHECK_NETLIST) $(SYNTH_STAMP)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in/lib
 	for lib in $(EQCHECK_LIBS); do \
