@@ -15,7 +15,7 @@ RTL_FILES := rtl/rpb_pkg.sv $(filter-out rtl/rpb_pkg.sv,$(sort $(wildcard rtl/*.
 content_hash = $(shell { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -c1-16)
 stamp_of = $(1)/stamp.$(call content_hash,$(2),$(3))
 
-.PHONY: all synth eqcheck place check-floorplan signoff signoff-early model clean
+.PHONY: all synth equivalence place check-floorplan signoff signoff-early model clean
 
 all: synth
 
