@@ -11,9 +11,10 @@ set fp_utilization 0.48
 # the macro inputs (about five per input), the clock tree and placement repair.
 set fp_repair_growth 0.20
 
-# Once the outline is frozen, set the die here {width height} in um and the
-# formula above is only reported.
-set fp_frozen_die {}
+# Frozen outline {width height} in um; the formula above is then only reported.
+# It comes from run route_final's routed cell and macro area, fill excluded
+# (65,396 um2), at 48% of the L with the same aspect and notch.
+set fp_frozen_die {464.75 357.50}
 
 set fp_core_margin 1.08
 
