@@ -27,12 +27,14 @@ include $(sort $(wildcard tools/*.mk))
 # Sign-off
 # The full run reads the final layout, which the later stages of the flow write.
 SIGNOFF_CONFIG := signoff/rpb.toml
+# For instance --record after a run that moves the main figures, or -j 8
+SIGNOFF_ARGS ?=
 
 # The project's own checks run after the command, and each one's failure fails
 # the target, whatever the command's verdict.
 signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in check-rules check-clock check-vt check-scan-shift check-xprop; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
