@@ -317,10 +317,17 @@ module rpb_admit
     end
   end
 
+  // Each group is written through a constant slice. With a variable base,
+  // Yosys writes this as a select wider than its 8-bit operand, and Verilator
+  // evaluates that with a truncated index and drops every segment but the first.
   always_ff @(posedge clk) begin
     if (build_valid && !build_complete) begin
-      for (int i = 0; i < BANKS; i++) begin
-        build_chain[(build_group*BANKS + i)*SEG_W +: SEG_W] <= {3'(build_bank + 3'(i)), take_index[3'(build_bank + 3'(i))*SEG_INDEX_W +: SEG_INDEX_W]};
+      for (int g = 0; g < CHAIN_SEGS / BANKS; g++) begin
+        if (build_group == 2'(g)) begin
+          for (int i = 0; i < BANKS; i++) begin
+            build_chain[(g*BANKS + i)*SEG_W +: SEG_W] <= {3'(build_bank + 3'(i)), take_index[3'(build_bank + 3'(i))*SEG_INDEX_W +: SEG_INDEX_W]};
+          end
+        end
       end
     end
   end
