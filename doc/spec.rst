@@ -332,7 +332,7 @@ The macro area comes from the kit's LEF sizes:
 
 A_cell is the placed cell area with scan flops and repair buffers. The outline is fixed at RTL freeze from the measured figure. Until then we use the estimate of about 10,000 um² (see Size), which gives an L of 123,700 um², a box of 442.9 x 340.7 um and a notch of 177.1 x 153.3 um. Each 1,000 um² more of cells adds about 2.8 um to H and 3.7 um to W.
 
-*The frozen outline, from the measured cell area, is filled in here at RTL freeze.*
+The outline was frozen at RTL freeze from run route_final, whose routed cells took 16,016 um² (clock trees, repair buffers and taps included, fill excluded) beside the 49,380 um² of macros. At 48% that is an L of 136,242 um², so H = 357.50 um and W = 464.75 um. After snapping to sites and rows the die is 464.724 x 357.48 um, a box of 166,126 um², the notch starts at x = 278.856 um and y = 196.56 um, and the L covers 136,220 um².
 
 Track budget
 ~~~~~~~~~~~~
@@ -585,3 +585,8 @@ The self-checking testbench is written from this specification and the interface
      - each reset alone and both together in mid-traffic, at the minimum length, an access in the first cycle after each reset, a reset in each cycle of a register transfer
 
 The sign-off command checks the bench on the RTL and the netlists, and the project's own scripts measure skew, insertion delay, SLVT share, utilization on the L, scan chain lengths and the rules report.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit cfdf3f1, after the first whole pass through layout and sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
