@@ -319,6 +319,7 @@ module rpb_tb;
   int ack_min = 4;
   int ack_jitter = 20;
   int p_ack_same = 0;
+  int p_rsp_gap = 0;
 
   // Expected counters and register model
   int exp_cnt [EVENTS];
@@ -926,6 +927,9 @@ module rpb_tb;
         || flow_pub_valid !== 1'b0 || flow_slot_free !== 1'b0 || flow_rnr !== 1'b1)
       fail($sformatf("port open in core reset: desc_ready %b rsp_tready %b drn_tvalid %b credit %b pub %b slot %b rnr %b",
                      desc_ready, rsp_tready, drn_tvalid, flow_credit, flow_pub_valid, flow_slot_free, flow_rnr));
+    // IRQ_STATUS and IRQ_MASK are cleared, and the line has crossed to the fabric by now.
+    if (cycle >= core_assert_cycle + 14 && ahb_irq !== 1'b0)
+      fail("ahb_irq high with the core in reset");
   endfunction
 
   // ------------------------------------------------------------------
@@ -1041,8 +1045,11 @@ module rpb_tb;
     desc_data = desc_busy ? desc_word(desc_cur) : {rnd(), rnd()};
   endfunction
 
+  // A gap knob of 0 draws nothing, so runs without gaps keep their random streams.
   function automatic void drive_rsp();
-    if (rsp_cur_valid) begin
+    bit gap;
+    gap = p_rsp_gap > 0 && chance(p_rsp_gap);
+    if (rsp_cur_valid && !gap) begin
       int beat;
       beat = rsp_cur.first_beat + rsp_beat;
       rsp_tvalid = 1'b1;

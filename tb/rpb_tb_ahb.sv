@@ -24,8 +24,12 @@ module rpb_tb_ahb (
 
   int errors = 0;
   int transfers = 0;
+  bit active = 1'b0;
+  bit started = 1'b0;
+  int quiet = 0;
 
   task automatic idle();
+    active = 1'b0;
     hsel = 1'b0;
     htrans = 2'b00;
     haddr = 12'h000;
@@ -58,6 +62,7 @@ module rpb_tb_ahb (
     transfers++;
 
     // address phase
+    active = 1'b1;
     hsel = 1'b1;
     htrans = trans;
     haddr = addr;
@@ -135,5 +140,16 @@ module rpb_tb_ahb (
     @(negedge clk or negedge rst_n);
     idle();
   endtask
+
+  // With no transfer in progress the slave answers OKAY. The margin covers an ERROR that a
+  // fabric reset cuts short, until the reset reaches the slave.
+  always @(posedge rst_n)
+    started = 1'b1;
+
+  always @(posedge clk) begin
+    quiet = active ? 0 : quiet + 1;
+    if (started && quiet >= 6 && hresp !== 1'b0)
+      report("hresp not OKAY with no transfer in progress");
+  end
 
 endmodule

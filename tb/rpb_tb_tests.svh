@@ -154,6 +154,8 @@
     window = cycle - window_start;
     $display("FIGURE land_permille %0d", (land_count - land_start) * 1000 / window);
     $display("FIGURE drain_permille %0d", (drain_count - drain_start) * 1000 / window);
+    if ((land_count - land_start) * 1000 / window < 950 || (drain_count - drain_start) * 1000 / window < 950)
+      fail("sustained workload below 0.95 beats a cycle");
 
     quiesce_and_check();
   endtask
@@ -188,6 +190,8 @@
     $display("placement latency over %0d packets, taking the drain latency as %0d cycles",
              latency_packets, DRAIN_LATENCY);
     $display("FIGURE place_latency_cycles %0d", place_latency_max);
+    if (place_latency_max > 8)
+      fail($sformatf("placement latency %0d cycles, over the bound of 8", place_latency_max));
     quiesce_and_check();
   endtask
 
@@ -254,6 +258,21 @@
       wait_sent();
       wait_cycles(30);
     end
+    settle();
+
+    // the fourth oldest undrained read is active, so it drains while the three before it wait
+    group.delete();
+    for (int i = 0; i < 4; i++) begin
+      int r;
+      read_now(60 + i, 1024, 0, r);
+      group.push_back(r);
+    end
+    foreach (group[i])
+      wait_state(group[i], ST_LIVE, 2000);
+    send_all(group[3]);
+    wait_state(group[3], ST_DRAINED, 300);
+    for (int i = 0; i < 3; i++)
+      send_all(group[i]);
 
     // mixed traffic with reordering across reads and within them
     auto_qp_lo = 0;
@@ -267,6 +286,7 @@
     p_interleave = 60;
     p_swap = 50;
     p_dup_permille = 0;
+    p_rsp_gap = 10;
     auto_on = 1'b1;
     wait_cycles(3000);
     quiesce_and_check();
@@ -352,6 +372,22 @@
     foreach (stream_holders[i])
       wait_drained(stream_holders[i]);
 
+    // The releases of malformed packets clear only their own read's claims.
+    begin
+      int x;
+      read_now(71, 2048, 0, x);
+      wait_state(x, ST_LIVE, 2000);
+      for (int p = 0; p < rd_pkts[x]; p++)
+        push_packet(make_packet(x, p, -1, 3, 9, K_NORMAL));
+      wait_sent();
+      wait_cycles(SETTLE);
+      foreach (stream_holders[i])
+        send_copy(stream_holders[i], 0);
+      send_all(x);
+      wait_sent();
+      wait_retired(x);
+    end
+
     read_now(70, 64, 0, current);
     rd_hold[current] = 1'b1;
     wait_state(current, ST_LIVE, 2000);
@@ -403,6 +439,7 @@
     net_min = 10;
     net_jitter = 30;
     p_dup_permille = 150;
+    p_rsp_gap = 10;
     auto_on = 1'b1;
     wait_cycles(2500);
     quiesce_and_check();
@@ -417,6 +454,7 @@
     int c;
     int d;
     int e;
+    int f;
     packet_t pkt;
     watchdog_cycles = 30000;
     ready_mode = READY_ALWAYS;
@@ -476,6 +514,29 @@
     push_packet(make_packet(e, 0, -1, -1, 0, K_PAIR));
     push_packet(make_packet(e, 3, -1, -1, 0, K_PAIR));
 
+    // A good copy one to three cycles behind a malformed one also sees the release.
+    // Single-beat packets on a QP with no read keep the gap.
+    publish_read(85, 4096, 0, f);
+    for (int gap = 0; gap < 4; gap++) begin
+      push_packet(make_packet(f, gap, -1, 3, 9, K_NORMAL));
+      for (int s = 0; s < gap; s++)
+        send_raw(86, 1000 + s, int'(OP_READ_ONLY), 1);
+      push_packet(make_packet(f, gap, -1, -1, 0, K_PAIR));
+    end
+    for (int gap = 0; gap < 3; gap++) begin
+      push_packet(make_packet(f, 4 + gap, -1, 6, 9, K_NORMAL));
+      for (int s = 0; s < gap; s++)
+        send_raw(86, 2000 + s, int'(OP_READ_ONLY), 1);
+      push_packet(make_packet(f, 4 + gap, -1, -1, 0, K_PAIR));
+    end
+    wait_sent();
+    wait_cycles(SETTLE);
+    for (int p = 0; p < 7; p++)
+      send_copy(f, p);
+    for (int p = 7; p < rd_pkts[f]; p++)
+      send(f, p);
+    wait_sent();
+
     // a malformed copy behind a good one is a duplicate
     send(e, 1);
     push_packet(make_packet(e, 1, -1, 2, 9, K_NORMAL));
@@ -495,6 +556,7 @@
     net_min = 10;
     net_jitter = 20;
     p_dup_permille = 0;
+    p_rsp_gap = 10;
     auto_on = 1'b1;
     for (int i = 0; i < 40; i++) begin
       wait_cycles(rnd_range(20, 80));
@@ -797,6 +859,58 @@
         send_all(group[i]);
       end
     end
+    settle();
+
+    // Striping spreads the chains evenly over the banks, so reads of 7 and 4 segments
+    // fill all 256 segments, and a read after them waits for a free.
+    group.delete();
+    for (int i = 0; i < 37; i++) begin
+      int r;
+      read_now(160 + i % 10, (i == 36) ? 2048 : 3584, i % 4, r);
+      rd_hold[r] = 1'b1;
+      group.push_back(r);
+    end
+    foreach (group[i])
+      wait_state(group[i], ST_LIVE, 3000);
+    expect_reg(A_STATUS, 32'h00250000, 32'h017F01FF, "STATUS with every segment reserved");
+    read_now(170, 64, 0, behind);
+    wait_state(behind, ST_SENT, 500);
+    wait_cycles(100);
+    if (rd_state[behind] != ST_SENT)
+      fail("read granted with no free segment");
+    foreach (group[i])
+      send_all(group[i]);
+    release_all_holds();
+    wait_state(behind, ST_LIVE, 5000);
+    send_all(behind);
+    settle();
+
+    // On every QP four reads take the four slots, and a fifth waits until one of them retires.
+    for (int q = 0; q < QPS; q++) begin
+      group.delete();
+      for (int i = 0; i < SLOTS; i++) begin
+        int r;
+        read_now(q, 64, 0, r);
+        rd_hold[r] = 1'b1;
+        group.push_back(r);
+      end
+      read_now(q, 64, 0, fifth);
+      rd_fifth[fifth] = 1'b1;
+      foreach (group[i]) begin
+        wait_state(group[i], ST_LIVE, 500);
+        send(group[i], 0);
+      end
+      wait_state(fifth, ST_SENT, 500);
+      wait_cycles(12);
+      if (rd_state[fifth] != ST_SENT)
+        fail($sformatf("fifth read of QP %0d granted while the QP had four reads", q));
+      release_hold(group[q % SLOTS]);
+      wait_state(fifth, ST_LIVE, 500);
+      stall_min += int'(rd_pub_cycle[fifth] - rd_desc_cycle[fifth]) - 24;
+      stall_max += int'(rd_pub_cycle[fifth] - rd_desc_cycle[fifth]) + 1;
+      send(fifth, 0);
+      release_all_holds();
+    end
     quiesce_and_check();
   endtask
 
@@ -827,6 +941,7 @@
     ack_jitter = 6;
     p_ack_same = 40;
     p_dup_permille = 5;
+    p_rsp_gap = 10;
     auto_on = 1'b1;
     for (int i = 0; i < 6; i++) begin
       wait_cycles(rnd_range(300, 600));
@@ -1127,6 +1242,7 @@
     p_ack_same = 20;
     ready_mode = READY_RANDOM;
     ready_pct = 85;
+    p_rsp_gap = 5;
   endfunction
 
   // Old reads are remembered across a core reset and their packets sent again after it.
@@ -1214,6 +1330,59 @@
         reg_write(A_FLOOR, 32'h0);
       end
       wait_credits(READS, 300);
+    end
+
+    // A core reset while acknowledged reads wait for their free and a drained read waits for
+    // its acknowledge. Afterwards every segment is free, and with every read id live again but
+    // nothing drained, no handle can be acknowledged.
+    ready_mode = READY_ALWAYS;
+    settle();
+    for (int k = 0; k < 3; k++) begin
+      int group [$];
+      int waiting;
+      group.delete();
+      for (int i = 0; i < 4; i++) begin
+        int r;
+        read_now(220 + i, 16384, 4, r);
+        rd_hold[r] = 1'b1;
+        group.push_back(r);
+      end
+      read_now(224, 512, 0, waiting);
+      rd_hold[waiting] = 1'b1;
+      foreach (group[i]) begin
+        wait_state(group[i], ST_LIVE, 2000);
+        send_all(group[i]);
+      end
+      wait_state(waiting, ST_LIVE, 2000);
+      send_all(waiting);
+      foreach (group[i])
+        wait_drained(group[i]);
+      wait_drained(waiting);
+      wait_cycles(SETTLE);
+      foreach (group[i])
+        release_hold(group[i]);
+      wait_state(group[3], ST_RETIRED, 200);
+      wait_cycles(2 * k);
+      #(0.3 * period_ns);
+      core_reset_pulse(0.0);
+      wait_core_registers();
+      wait_credits(READS, 300);
+      expect_reg(A_STATUS, 32'h100, 32'h017F01FF, "STATUS after a core reset during frees");
+
+      group.delete();
+      for (int i = 0; i < READS; i++) begin
+        int r;
+        read_now(i, 64, 0, r);
+        group.push_back(r);
+      end
+      foreach (group[i])
+        wait_state(group[i], ST_LIVE, 3000);
+      for (int h = 0; h < READS; h++)
+        raw_ack_q.push_back(h);
+      wait_cycles(READS + 8);
+      foreach (group[i])
+        send(group[i], 0);
+      quiesce_and_check();
     end
 
     auto_on = 1'b1;
@@ -1324,7 +1493,26 @@
       end
     end
     auto_on = 1'b1;
-
     wait_cycles(600);
+    quiesce_and_check();
+
+    // In test mode the reset pins act on the logic directly, and the block otherwise runs as usual.
+    scan_mode = 1'b1;
+    wait_fab(4);
+    expect_reg(A_CTRL, 32'h1, 32'h1, "CTRL with scan_mode at 1");
+    reg_write(A_FLOOR, 32'h21);
+    expect_reg(A_FLOOR, 32'h21, 32'h1FF, "FLOOR with scan_mode at 1");
+    #(0.4 * period_ns);
+    core_reset_pulse(0.0);
+    wait_core_registers();
+    wait_credits(READS, 300);
+    expect_reg(A_FLOOR, 32'h0, 32'h1FF, "FLOOR after a core reset with scan_mode at 1");
+    fab_reset_pulse(0.0);
+    expect_reg(A_CTRL, 32'h1, 32'h1, "CTRL after a fabric reset with scan_mode at 1");
+    auto_on = 1'b1;
+    wait_cycles(300);
+    quiesce_and_check();
+    scan_mode = 1'b0;
+    wait_fab(4);
     quiesce_and_check();
   endtask
