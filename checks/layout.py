@@ -494,7 +494,9 @@ class Def:
                 values = words[at + 1:close]
                 x = point[0] if values[0] == "*" else int(values[0])
                 y = point[1] if values[1] == "*" else int(values[1])
-                ext = int(values[2]) if len(values) > 2 and values[2] != "*" else width // 2
+                # Regular wires run half their width past each point, special wires end flush
+                default_ext = 0 if special else width // 2
+                ext = int(values[2]) if len(values) > 2 and values[2] != "*" else default_ext
                 new_point = (x, y)
                 if point is not None and new_point != point:
                     x1, x2 = sorted((point[0], x))
