@@ -1,7 +1,22 @@
 # Options of laypnr's own for the flow's stages
 
 # The tree builder trades skew for slack unless it is bounded
-set cts_tool_options [list -max_skew $cts_max_skew]
+proc tool_cts_options {} {
+  global cts_max_skew
+  return [list -max_skew $cts_max_skew]
+}
+
+# Stacks with minimum-width cuts and pads on the given layers. Full arrays
+# put a 0.76 um pad on M3 under every M9 strap at every rail.
+proc tool_pdn_connect_options {layers} {
+  return [list -min_width_layers $layers]
+}
+
+# Repair that also takes the nets behind inputs held by case analysis (the
+# scan_en and scan_mode trees), which plain repair_design leaves alone
+proc tool_repair_design {} {
+  repair_design -case_ports
+}
 
 # Evens out the register tree once the SRAMs hang on it
 proc tool_balance_clock_tree {} {
@@ -13,4 +28,21 @@ proc tool_balance_clock_tree {} {
 # global route's clock layers alone left short wires on M2 to M5
 proc tool_keep_clock_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
+}
+
+# Repair on extracted wires, rerouting what it changes
+proc tool_repair_routed {rules} {
+  global detail_routed_hold_margin
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $detail_routed_hold_margin
+}
+
+# The timer takes the extraction directly; read_spef here keeps only each
+# net's total load, which loses the wire's slew at far pins
+proc tool_time_extracted {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Router violations of the finished layout, fill included
+proc tool_check_routes {report} {
+  detailed_route -check_only -output_drc $report
 }
