@@ -35,6 +35,9 @@ tapcell -distance $kit_tap_distance -tapcell_master $kit_tap -endcap_master $kit
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 source $flow_dir/taps.tcl
 
+if {[info exists ::env(RPB_TOOL_HOOKS)]} {
+  source $::env(RPB_TOOL_HOOKS)
+}
 source $flow_dir/pdn.tcl
 source $flow_dir/scan_swap.tcl
 

@@ -20,20 +20,31 @@ while {$m9_centre < $core_margin + $pdn_m9_width} {
 }
 set m9_offset [expr {$m9_centre - $core_margin}]
 
+# Stacks with minimum-width cuts and pads keep the tracks under the straps
+# open, where the router's grid builder can be told so. The rails' stacks
+# stay narrow from M3 up, or every M9 strap closes about 0.76 um of M3 at each
+# rail; the macros' stacks from M6 up.
+set pdn_rails_stack_options {}
+set pdn_macros_stack_options {}
+if {[info procs tool_pdn_connect_options] ne ""} {
+  set pdn_rails_stack_options [tool_pdn_connect_options $pdn_rails_narrow_layers]
+  set pdn_macros_stack_options [tool_pdn_connect_options $pdn_macros_narrow_layers]
+}
+
 define_pdn_grid -name rails -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid rails -layer M1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid rails -layer M2 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid rails -layer M9 -width $pdn_m9_width -pitch $m9_pitch \
   -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9} -ongrid {M6 M7} -min_width_layers {M6 M7}
+add_pdn_connect -grid rails -layers {M2 M9} -ongrid {M6 M7} {*}$pdn_rails_stack_options
 
 # No M8 straps: M8 runs parallel to the rails, and a strap between two rails
 # left its M8-M9 cuts too close to those of the rails' stacks (about 17,000
 # V8 spacing markers at detailed routing). The stacks join the rails to M9
 # directly, and the parent feeds the block on M9.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M9} -ongrid {M6 M7} -min_width_layers {M6 M7}
+add_pdn_connect -grid macros -layers {M4 M9} -ongrid {M6 M7} {*}$pdn_macros_stack_options
 
 pdngen
 
@@ -118,6 +129,84 @@ foreach net_name [list $pdn_power_net $pdn_ground_net] {
   }
 }
 puts "pdn: removed $removed shapes of clipped macro stacks"
+
+# Each stack's M7-M8 cut sits at its rail or pin, and its M6-M7 cut on the
+# nearest open M6 track. pdngen's M7-M8 via has no M7 enclosure, and the M7
+# that joins the two cuts can end flush with the M7-M8 cut, so that piece is
+# drawn again with the deck's enclosure beyond both cuts.
+set tech [ord::get_db_tech]
+set m7_layer [$tech findLayer M7]
+set m7_half_width [expr {[$m7_layer getWidth] / 2}]
+set cut_reach [expr {$m7_half_width + round($pdn_v7_enclosure * $micron)}]
+set m7_min_length [expr {int(ceil([$m7_layer getArea] / [$m7_layer getWidth]))}]
+set stack_reach [expr {round(0.3 * $micron)}]
+set redrawn 0
+set unmatched 0
+foreach net_name [list $pdn_power_net $pdn_ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set v6_cuts {}
+    set v7_cuts [dict create]
+    set m7_pieces [dict create]
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+        switch -glob -- [$via getName] {
+          via6_7_* { lappend v6_cuts [list $x $y] }
+          via7_8_* { dict lappend v7_cuts $x $y }
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M7" && [$box getWireShapeType] eq "DRCFILL"} {
+        dict lappend m7_pieces [expr {([$box xMin] + [$box xMax]) / 2}] $box
+      }
+    }
+
+    set gone [dict create]
+    foreach cut $v6_cuts {
+      lassign $cut x6 y6
+
+      # The stack's M7-M8 cut, in the same column
+      set y7 ""
+      if {[dict exists $v7_cuts $x6]} {
+        foreach y [dict get $v7_cuts $x6] {
+          if {abs($y - $y6) <= $stack_reach && ($y7 eq "" || abs($y - $y6) < abs($y7 - $y6))} {
+            set y7 $y
+          }
+        }
+      }
+      if {$y7 eq ""} {
+        incr unmatched
+        continue
+      }
+
+      set bottom [expr {min($y6, $y7) - $cut_reach}]
+      set top [expr {max($y6, $y7) + $cut_reach}]
+      set short [expr {$m7_min_length - ($top - $bottom)}]
+      if {$short > 0} {
+        set bottom [expr {$bottom - ($short + 1) / 2}]
+        set top [expr {$top + ($short + 1) / 2}]
+      }
+      if {[dict exists $m7_pieces $x6]} {
+        foreach piece [dict get $m7_pieces $x6] {
+          if {![dict exists $gone $piece] && [$piece yMax] >= $bottom && [$piece yMin] <= $top} {
+            set bottom [expr {min($bottom, [$piece yMin])}]
+            set top [expr {max($top, [$piece yMax])}]
+            odb::dbSBox_destroy $piece
+            dict set gone $piece 1
+          }
+        }
+      }
+      odb::dbSBox_create $swire $m7_layer [expr {$x6 - $m7_half_width}] $bottom [expr {$x6 + $m7_half_width}] $top STRIPE
+      incr redrawn
+    }
+  }
+}
+puts "pdn: drew $redrawn M7 pieces of stacks, $unmatched stacks without an M7-M8 cut"
+if {$unmatched > 0} {
+  error "pdn: $unmatched stacks without their M7-M8 cut"
+}
 
 check_power_grid -net $pdn_power_net
 check_power_grid -net $pdn_ground_net

@@ -11,6 +11,13 @@ set pdn_rail_width 0.018
 set pdn_m9_width 0.8
 set pdn_m9_pitch_tracks 64
 
+# Layers on which the stacks keep minimum-width cuts and pads
+set pdn_rails_narrow_layers {M3 M4 M5 M6 M7}
+set pdn_macros_narrow_layers {M6 M7}
+
+# M7 beyond each end of an M7-M8 cut in the stacks (the deck's V7.M7.EN.1)
+set pdn_v7_enclosure 0.011
+
 # IR estimate at the typical supply
 set pdn_ir_voltage 0.70
 set pdn_ir_logic_mw 50.0
