@@ -8,7 +8,7 @@ set out $::env(RPB_OUT)
 
 read_db $::env(RPB_IN)
 source $flow_dir/corners.tcl
-read_sdc $::env(RPB_SDC)
+read_modes func
 source $kit_rc
 set_layer_rc -layer M8 -resistance $kit_rc_m8
 set_layer_rc -layer M9 -resistance $kit_rc_m9
@@ -17,9 +17,13 @@ set_dont_use $kit_dont_use
 source $flow_dir/padding.tcl
 
 # Options that only the router in use takes
-set cts_tool_options {}
 if {[info exists ::env(RPB_TOOL_HOOKS)]} {
   source $::env(RPB_TOOL_HOOKS)
+}
+source $flow_dir/repair.tcl
+set cts_tool_options {}
+if {[info procs tool_cts_options] ne ""} {
+  set cts_tool_options [tool_cts_options]
 }
 
 set block [ord::get_db_block]
@@ -183,7 +187,7 @@ set micron [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $macro_pins {
   lassign $entry pin root
-  set target [dict get $target_by_root $root]
+  set target [expr {[dict get $target_by_root $root] + $cts_macro_lag}]
   lassign [$pin getAvgXY] found x y
   set best_distance -1
   foreach leaf [dict get $leaves_by_root $root] {
@@ -214,9 +218,10 @@ foreach entry $macro_pins {
     set chain [build_chain $pin $tree_net $tx $ty $cts_macro_spacing $buffer_master "clkmacro_${index}_try"]
     estimate_parasitics -placement
     set arrival [arrival_at $pin]
+    set slew [get_property [get_pins [pin_name $pin]] slew_max]
     remove_chain $pin $chain
     if {$arrival ne "" && ($best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target))} {
-      set best [list $arrival $tree_net $tx $ty]
+      set best [list $arrival $tree_net $tx $ty $slew]
     }
     if {[[[$tree_driver getInst] getMaster] getName] ni $tree_buffers} {
       break
@@ -226,11 +231,38 @@ foreach entry $macro_pins {
   if {$best eq ""} {
     error "cts: no clock arrival for [[$pin getInst] getName]"
   }
-  lassign $best arrival tree_net tx ty
-  set chain [build_chain $pin $tree_net $tx $ty $cts_macro_spacing $buffer_master "clkmacro_$index"]
-  puts [format "cts: %s on %s through %d buffers, %.1f um, arrives at %.1f ps against %.1f" \
-    [[$pin getInst] getName] [$tree_net getName] [expr {[llength $chain] / 2}] \
-    [expr {(abs($tx - $x) + abs($ty - $y)) / double($micron)}] $arrival $target]
+  lassign $best arrival tree_net tx ty slew_aim
+
+  # Buffer size and spacing from that net, since one buffer more or less in a
+  # long chain moves the arrival by 30 ps or more. A trial may not give the
+  # macro pin a slower edge than the aim or the first chain, whichever is more.
+  set slew_aim [expr {max($slew_aim, $cts_macro_max_slew)}]
+  set best_master $buffer_master
+  set best_spacing $cts_macro_spacing
+  foreach master_name $cts_macro_chain_buffers {
+    set master [$db findMaster $master_name]
+    foreach spacing $cts_macro_spacings {
+      set chain [build_chain $pin $tree_net $tx $ty $spacing $master "clkmacro_${index}_try"]
+      estimate_parasitics -placement
+      set trial [arrival_at $pin]
+      set slew [get_property [get_pins [pin_name $pin]] slew_max]
+      remove_chain $pin $chain
+      if {$trial ne "" && $slew <= $slew_aim && abs($trial - $target) < abs($arrival - $target)} {
+        set arrival $trial
+        set best_master $master
+        set best_spacing $spacing
+      }
+    }
+  }
+  set chain [build_chain $pin $tree_net $tx $ty $best_spacing $best_master "clkmacro_$index"]
+  foreach {buffer net} $chain {
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s on %s through %d %s, %.1f um, arrives at %.1f ps against %.1f, slew %.1f ps" \
+    [[$pin getInst] getName] [$tree_net getName] [expr {[llength $chain] / 2}] [$best_master getName] \
+    [expr {(abs($tx - $x) + abs($ty - $y)) / double($micron)}] $arrival $target \
+    [get_property [get_pins [pin_name $pin]] slew_max]]
   incr index
 }
 global_connect
@@ -249,12 +281,11 @@ foreach entry $macro_pins {
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc $::env(RPB_SDC)
-set_propagated_clock [all_clocks]
+read_modes
 
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $out/skew_tree.txt
-repair_design
+repair_all_nets
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

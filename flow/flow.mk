@@ -3,6 +3,8 @@
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_NETLIST_STAMP ?= $(SYNTH_STAMP)
 FLOW_SDC ?= constraints/func.sdc
+# Scan shift, whose hold paths the repairs after the tree also see
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 # Settings by stage: a stage is redone only when those that it reads change
 FLOW_SETTINGS := $(addprefix flow/settings/,kit.tcl floorplan.tcl power.tcl rules.tcl place.tcl route.tcl)
 FLOW_COMMON := flow/libraries.tcl flow/settings.py tools/pnr.mk $(FLOW_SETTINGS)
@@ -19,15 +21,15 @@ FINAL_DIR := $(BUILD)/final
 
 FLOORPLAN_STAMP := $(call stamp_of,$(FLOORPLAN_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/floorplan.py \
   flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/notch.tcl flow/taps.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl,$(FLOW_NETLIST_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS) die=$(FLOW_DIE))
+  flow/scan_swap.tcl $(PNR_HOOKS),$(FLOW_NETLIST_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS) die=$(FLOW_DIE))
 PLACE_STAMP := $(call stamp_of,$(PLACE_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/place.tcl flow/padding.tcl \
-  flow/scan_stitch.tcl flow/report.tcl flow/ir.tcl,$(FLOORPLAN_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
+  flow/scan_stitch.tcl flow/report.tcl flow/ir.tcl flow/repair.tcl $(PNR_HOOKS),$(FLOORPLAN_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
 GRT_STAMP := $(call stamp_of,$(GRT_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/grt.tcl flow/report.tcl,\
   $(PLACE_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
-CTS_STAMP := $(call stamp_of,$(CTS_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/settings/cts.tcl flow/cts.tcl flow/corners.tcl flow/padding.tcl \
-  flow/report.tcl $(PNR_HOOKS),$(PLACE_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
-ROUTE_STAMP := $(call stamp_of,$(ROUTE_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/settings/cts.tcl flow/settings/detail.tcl flow/route.tcl flow/corners.tcl flow/padding.tcl \
-  flow/report.tcl $(PNR_HOOKS),$(CTS_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
+CTS_STAMP := $(call stamp_of,$(CTS_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings/cts.tcl flow/cts.tcl flow/corners.tcl flow/padding.tcl \
+  flow/repair.tcl flow/report.tcl $(PNR_HOOKS),$(PLACE_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
+ROUTE_STAMP := $(call stamp_of,$(ROUTE_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings/cts.tcl flow/settings/detail.tcl flow/route.tcl flow/corners.tcl flow/padding.tcl \
+  flow/repair.tcl flow/report.tcl $(PNR_HOOKS),$(CTS_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
 FINAL_STAMP := $(call stamp_of,$(FINAL_DIR),flow/gds.py flow/settings/kit.tcl,$(ROUTE_STAMP))
 
 .PHONY: floorplan place grt cts route final check-floorplan pictures
@@ -80,7 +82,7 @@ $(GRT_STAMP): $(PLACE_STAMP)
 $(CTS_STAMP): $(PLACE_STAMP)
 	rm -rf $(CTS_DIR)
 	mkdir -p $(CTS_DIR)
-	RPB_OUT=$(CTS_DIR) RPB_IN=$(PLACE_DIR)/$(TOP).odb RPB_SDC=$(FLOW_SDC) \
+	RPB_OUT=$(CTS_DIR) RPB_IN=$(PLACE_DIR)/$(TOP).odb RPB_SDC=$(FLOW_SDC) RPB_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
 	  $(call pnr_run,flow/cts.tcl,$(CTS_DIR)/cts.log) > /dev/null \
 	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	touch $@
@@ -88,7 +90,7 @@ $(CTS_STAMP): $(PLACE_STAMP)
 $(ROUTE_STAMP): $(CTS_STAMP)
 	rm -rf $(ROUTE_DIR)
 	mkdir -p $(ROUTE_DIR)
-	RPB_OUT=$(ROUTE_DIR) RPB_IN=$(CTS_DIR)/$(TOP).odb RPB_SDC=$(FLOW_SDC) \
+	RPB_OUT=$(ROUTE_DIR) RPB_IN=$(CTS_DIR)/$(TOP).odb RPB_SDC=$(FLOW_SDC) RPB_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
 	  $(call pnr_run,flow/route.tcl,$(ROUTE_DIR)/route.log) > /dev/null \
 	  || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	touch $@

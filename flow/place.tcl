@@ -15,6 +15,10 @@ set_layer_rc -layer M9 -resistance $kit_rc_m9
 set_routing_layers -signal $route_signal_layers -clock $rules_clock_layers
 set_dont_use $kit_dont_use
 source $flow_dir/padding.tcl
+if {[info exists ::env(RPB_TOOL_HOOKS)]} {
+  source $::env(RPB_TOOL_HOOKS)
+}
+source $flow_dir/repair.tcl
 
 # Routability-driven placement runs its own global routes, so it gets the
 # global-route stage's layer adjustments.
@@ -25,10 +29,25 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 write_db $out/global.odb
 source $flow_dir/scan_stitch.tcl
 
+# Port buffers
+# buffer_ports leaves out the inputs that case analysis holds (scan_en and
+# scan_mode in this mode), so each of those gets its buffer by insert_buffer.
+buffer_ports -buffer_cell $place_port_buffer
+set block [ord::get_db_block]
+foreach port [get_ports -quiet $place_case_ports] {
+  set bterm [$block findBTerm [get_name $port]]
+  set box [$bterm getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  insert_buffer -buffer_cell $place_port_buffer -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name [get_name $port]_port -net_name [get_name $port]_port
+}
+
 # scan_en is held by case analysis in the functional mode, so its buffer tree
 # is only built when repair is told to take such ports too.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_all_nets
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement

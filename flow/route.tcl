@@ -9,13 +9,18 @@ set out $::env(RPB_OUT)
 read_db $::env(RPB_IN)
 source $flow_dir/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(RPB_SDC)
-set_propagated_clock [all_clocks]
+read_modes
 source $kit_rc
 set_layer_rc -layer M8 -resistance $kit_rc_m8
 set_layer_rc -layer M9 -resistance $kit_rc_m9
 set_dont_use $kit_dont_use
 source $flow_dir/padding.tcl
+
+# Options and steps that only the router in use takes
+if {[info exists ::env(RPB_TOOL_HOOKS)]} {
+  source $::env(RPB_TOOL_HOOKS)
+}
+source $flow_dir/repair.tcl
 
 # Clock nets from the root down to the last buffer level: every clock net
 # that feeds a buffer, inverter or clock gate, found from the clock ports
@@ -81,8 +86,94 @@ foreach {layers adjustment} $route_layer_adjustments {
 global_route -allow_congestion -verbose -congestion_report_file $out/congestion_first.rpt
 estimate_parasitics -global_routing
 
-# Repair on routed parasitics, then route again
-repair_design
+# Long scan enable nets
+# The router's timer reads the slew at the far pins of a long net well below
+# what sign-off reads (256 ps against 471 ps at the far scan enables of a
+# 195 um net, limit 320 ps), and the scan enable tree, held by case analysis,
+# is repaired only where a limit breaks. Each of its nets that spans more than
+# detail_case_net_span um gives the farther half of its loads to a buffer of
+# their own, placed among them, and the new nets are looked at in turn.
+proc case_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set queue [case_tree_nets $place_case_ports]
+set split 0
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    continue
+  }
+  set xs [concat [lindex $driver 0] [lmap entry $loads {lindex $entry 1}]]
+  set ys [concat [lindex $driver 1] [lmap entry $loads {lindex $entry 2}]]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+  if {$span <= $detail_case_net_span} {
+    continue
+  }
+
+  set loads [lmap entry $loads {
+    list {*}$entry [expr {abs([lindex $entry 1] - [lindex $driver 0]) + abs([lindex $entry 2] - [lindex $driver 1])}]
+  }]
+  set far [lrange [lsort -real -index 3 $loads] [expr {[llength $loads] / 2}] end]
+  set pins {}
+  set cx 0.0
+  set cy 0.0
+  foreach entry $far {
+    set iterm [lindex $entry 0]
+    lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set cx [expr {$cx + [lindex $entry 1]}]
+    set cy [expr {$cy + [lindex $entry 2]}]
+  }
+  set location [list [expr {$cx / [llength $far] / $micron}] [expr {$cy / [llength $far] / $micron}]]
+  set buffer [insert_buffer -buffer_cell $place_port_buffer -load_pins $pins -location $location \
+    -buffer_name scan_enable_split -net_name scan_enable_split]
+  incr split
+  foreach pin [get_pins -of_objects $buffer -filter "direction==output"] {
+    lappend queue [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  }
+}
+puts "route: $split scan enable nets split"
+
+# Repair on routed parasitics, then route again. The scan_en tree is held by
+# case analysis in both modes, so repair takes such nets only when told to.
+repair_all_nets
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $detail_hold_margin
 detailed_placement
@@ -106,10 +197,42 @@ puts "global route: $congested congested gcells"
 # Antennas: the kit's LEF has no antenna rules, so this only confirms it
 repair_antennas
 
+detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $detail_bottom_layer \
+  -top_routing_layer $detail_top_layer -verbose 1
+check_antennas
+
+# Via resistance of each cut layer, which the technology LEF leaves out. The
+# kit's RC settings and sign-off's extraction give the same figures.
+foreach {layer ohms} $detail_via_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set rules $kit_dir/$detail_rc_rules
+
+# Repair on extracted parasitics. The repairs on global routes leave slew
+# misses on long nets and a few hold ends that only the extracted wires show.
+if {[info procs tool_repair_routed] ne ""} {
+  tool_repair_routed $rules
+}
+
+# The repair on extracted wires leaves the scan_en tree alone, whose far pins
+# came out over the slew limit once a detour lengthened one of its nets. The
+# router takes up the new buffers with the fill below.
+if {[info procs tool_time_extracted] ne ""} {
+  tool_time_extracted $rules
+} else {
+  extract_parasitics -ext_model_file $rules
+  write_spef $out/repaired.spef
+  read_spef $out/repaired.spef
+}
+repair_all_nets
+detailed_placement
+check_placement
+
+# Fill goes in once the repairs are done, and the router then clears the
+# decaps' M1 of any wire that it meets.
 filler_placement $detail_fillers
 global_connect
 check_placement
-
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $detail_bottom_layer \
   -top_routing_layer $detail_top_layer -verbose 1
 check_antennas
@@ -119,17 +242,27 @@ write_def $out/rpb_top.def
 write_verilog $out/rpb_top.v
 write_sdc $out/rpb_top.sdc
 
-# Timing on extracted parasitics, after the database is saved
-extract_parasitics -ext_model_file $kit_dir/$detail_rc_rules
+# Timing on extracted parasitics, after the database is saved. The timer must
+# read the extraction itself, or it keeps the estimates of the global routes.
+extract_parasitics -ext_model_file $rules
 write_spef $out/rpb_top.spef
-source $flow_dir/report.tcl
-foreach corner {slow fast} {
-  report_checks -path_delay min -corner $corner -format end -group_path_count 3 -digits 1 >> $out/hold.txt
+if {[info procs tool_time_extracted] ne ""} {
+  tool_time_extracted $rules
+} else {
+  read_spef $out/rpb_top.spef
 }
+source $flow_dir/report.tcl
+foreach scene {slow fast shift_slow shift_fast} {
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 3 -digits 1 >> $out/hold.txt
+}
+report_worst_slack -min -digits 1 >> $out/hold.txt
 report_clock_skew -digits 1 > $out/skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
 # Router violations fail the stage
+if {[info procs tool_check_routes] ne ""} {
+  tool_check_routes $out/drc.rpt
+}
 set violations 0
 if {[file exists $out/drc.rpt]} {
   set report [open $out/drc.rpt]

@@ -185,3 +185,69 @@ Area is the placed standard-cell and macro area as the router reports it.
      - not run
      - 107,050
      - not kept
+   * - route_closing
+     - 71,043 cells, port buffers
+     - GDS
+     - +29 / +390
+     - 0
+     - +29
+     - +27 (before the tree)
+     - slow +40.8, fast +10.1 (sign-off, both modes)
+     - 198 before the tree, 124 after
+     - 0
+     - not kept
+   * - route_macro_chains
+     - 71,043 cells, port buffers
+     - GDS
+     - +29 / +390
+     - 0
+     - +29
+     - not run
+     - +11.5 (extracted, worst scene)
+     - 118 after the tree
+     - 0
+     - not kept
+   * - route_macro_lag
+     - 71,043 cells, port buffers
+     - GDS
+     - +29 / +390
+     - 0
+     - +29
+     - not run
+     - slow +27.6, fast +6.7 (sign-off, both modes)
+     - 93 after the tree
+     - 0
+     - 65,461
+   * - pdn_middle_track
+     - 71,043 cells
+     - detailed route, 68 violations at the straps, stopped at extraction
+     - +31 / +394
+     - 0
+     - +31
+     - -60 (after the tree)
+     - not run
+     - 26 edges after the tree
+     - 68
+     - 63,880
+   * - pdn_m7_enclosure
+     - 71,043 cells
+     - detailed route
+     - +68 / +433
+     - 0
+     - +68
+     - not run
+     - not run
+     - 87 edges after the tree
+     - 0, and 0 V7.M7.EN.1 on the floorplan
+     - 63,866
+   * - route_scan_split
+     - 71,043 cells, port buffers
+     - GDS
+     - +29 / +390
+     - 0
+     - +29
+     - not run
+     - +12.3 (extracted, worst scene)
+     - 98 after the tree
+     - 0
+     - not kept

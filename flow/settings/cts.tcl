@@ -15,6 +15,16 @@ set cts_macro_buffer BUFx8_ASAP7_75t_SL
 set cts_macro_levels 8
 set cts_macro_spacing 40
 
+# Sizes and spacings tried on the chosen net, within a slew aim at the macro pin
+set cts_macro_chain_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_macro_spacings {30 40 55 70}
+set cts_macro_max_slew 75
+
+# The chains are aimed this much after the registers' mean arrival. Routed on
+# M6 and M7 their wires come out faster than the placement estimate prices
+# them, and the macros then arrived 14 ps ahead of the registers on average.
+set cts_macro_lag 10
+
 # Hold at both corners, with margin for the later routing
 set cts_hold_margin 10
 set cts_setup_margin 0

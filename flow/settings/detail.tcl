@@ -4,6 +4,9 @@
 # pins of bank 3 missed hold by up to 5 ps at the fast corner once extracted.
 set detail_hold_margin 20
 
+# Longest span of a net of the scan enable tree, in um
+set detail_case_net_span 100
+
 set detail_bottom_layer M2
 set detail_top_layer M7
 set detail_drc_limit 0
@@ -15,3 +18,9 @@ set detail_fillers {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 set detail_rc_rules rcx_patterns.rules
+
+# Via resistance per cut, in ohms
+set detail_via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# Hold margin of the repair on extracted wires
+set detail_routed_hold_margin 5

@@ -16,3 +16,7 @@ set place_density 0.60
 set place_seed 1
 set place_wns_target_core -0.050
 set place_wns_target_fab -0.100
+
+# Every port that switches gets a buffer of its own
+set place_port_buffer BUFx4_ASAP7_75t_R
+set place_case_ports {scan_en scan_mode}
