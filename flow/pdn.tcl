@@ -21,9 +21,8 @@ while {$m9_centre < $core_margin + $pdn_m9_width} {
 set m9_offset [expr {$m9_centre - $core_margin}]
 
 # Stacks with minimum-width cuts and pads keep the tracks under the straps
-# open, where the router's grid builder can be told so. The rails' stacks
-# stay narrow from M3 up, or every M9 strap closes about 0.76 um of M3 at each
-# rail; the macros' stacks from M6 up.
+# open, where the router's grid builder can be told so. Without it every M9
+# strap closes about 0.76 um of M3 at each rail.
 set pdn_rails_stack_options {}
 set pdn_macros_stack_options {}
 if {[info procs tool_pdn_connect_options] ne ""} {

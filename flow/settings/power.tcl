@@ -11,8 +11,10 @@ set pdn_rail_width 0.018
 set pdn_m9_width 0.8
 set pdn_m9_pitch_tracks 64
 
-# Layers on which the stacks keep minimum-width cuts and pads
-set pdn_rails_narrow_layers {M3 M4 M5 M6 M7}
+# Layers on which the stacks keep minimum-width cuts and pads. M5 keeps its
+# full pad: narrow M5 pads left 6,898 rect-only markers on M5 at the rails'
+# stacks in detailed routing.
+set pdn_rails_narrow_layers {M3 M4 M6 M7}
 set pdn_macros_narrow_layers {M6 M7}
 
 # M7 beyond each end of an M7-M8 cut in the stacks (the deck's V7.M7.EN.1)
