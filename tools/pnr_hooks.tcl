@@ -14,8 +14,8 @@ proc tool_pdn_connect_options {layers} {
 
 # Repair that also takes the nets behind inputs held by case analysis (the
 # scan_en and scan_mode trees), which plain repair_design leaves alone
-proc tool_repair_design {} {
-  repair_design -case_ports
+proc tool_repair_design {slew_margin} {
+  repair_design -case_ports -slew_margin $slew_margin
 }
 
 # Evens out the register tree once the SRAMs hang on it
