@@ -152,6 +152,9 @@ while {[llength $queue] > 0} {
     list {*}$entry [expr {abs([lindex $entry 1] - [lindex $driver 0]) + abs([lindex $entry 2] - [lindex $driver 1])}]
   }]
   set far [lrange [lsort -real -index 3 $loads] [expr {[llength $loads] / 2}] end]
+  if {[llength $far] < 2} {
+    continue
+  }
   set pins {}
   set cx 0.0
   set cy 0.0
@@ -168,6 +171,9 @@ while {[llength $queue] > 0} {
   foreach pin [get_pins -of_objects $buffer -filter "direction==output"] {
     lappend queue [$block findNet [get_full_name [get_nets -of_objects $pin]]]
   }
+
+  # The near half stays on the net, which can still be too long
+  lappend queue $net
 }
 puts "route: $split scan enable nets split"
 
@@ -208,6 +214,51 @@ foreach {layer ohms} $detail_via_ohms {
 }
 set rules $kit_dir/$detail_rc_rules
 
+if {[info procs tool_time_extracted] ne ""} {
+  tool_time_extracted $rules
+} else {
+  extract_parasitics -ext_model_file $rules
+  write_spef $out/routed.spef
+  read_spef $out/routed.spef
+}
+
+# Early SRAM clock pins
+# The chains are aimed before routing, and once routed the macros' arrivals
+# spread over about 60 ps, some well ahead of the registers. A macro whose
+# clock pin is more than detail_macro_window ahead of the latest register
+# gets delay buffers in front of it, one at a time, as long as the timer on
+# the extracted wires finds it early. The new nets have no wire yet, so each
+# buffer goes at the pin, and legalization puts it by the macro's halo.
+set registers {}
+set macro_pins {}
+foreach pin [all_registers -clock_pins -clock $detail_macro_clock] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $pin
+  } else {
+    lappend registers $pin
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap pin $registers {get_property $pin arrival_max_rise}]]
+puts "route: latest register clock arrival $latest ps"
+foreach pin $macro_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  set added 0
+  while {$latest - $arrival > $detail_macro_window && $added < $detail_macro_max_buffers} {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    insert_buffer -buffer_cell $detail_macro_delay_cell -load_pins $pin -location $location \
+      -buffer_name macro_clock_delay -net_name macro_clock_delay
+    set arrival [get_property $pin arrival_max_rise]
+    incr added
+  }
+  if {$added > 0} {
+    puts "route: [get_full_name $pin] at $arrival ps after $added delay buffers"
+  }
+}
+detailed_placement
+
 # Repair on extracted parasitics. The repairs on global routes leave slew
 # misses on long nets and a few hold ends that only the extracted wires show.
 if {[info procs tool_repair_routed] ne ""} {
@@ -224,7 +275,8 @@ if {[info procs tool_time_extracted] ne ""} {
   write_spef $out/repaired.spef
   read_spef $out/repaired.spef
 }
-repair_all_nets
+repair_all_nets $detail_slew_margin
+
 detailed_placement
 check_placement
 

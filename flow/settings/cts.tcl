@@ -22,8 +22,9 @@ set cts_macro_max_slew 75
 
 # The chains are aimed this much after the registers' mean arrival. Routed on
 # M6 and M7 their wires come out faster than the placement estimate prices
-# them, and the macros then arrived 14 ps ahead of the registers on average.
-set cts_macro_lag 10
+# them: with 10 ps the macros arrived 14 ps ahead of the registers on average
+# and the earliest 63 ps ahead.
+set cts_macro_lag 20
 
 # Hold at both corners, with margin for the later routing
 set cts_hold_margin 10

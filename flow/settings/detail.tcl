@@ -5,7 +5,7 @@
 set detail_hold_margin 20
 
 # Longest span of a net of the scan enable tree, in um
-set detail_case_net_span 100
+set detail_case_net_span 80
 
 set detail_bottom_layer M2
 set detail_top_layer M7
@@ -24,3 +24,16 @@ set detail_via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.
 
 # Hold margin of the repair on extracted wires
 set detail_routed_hold_margin 5
+
+# Slew margin in percent of the last repair, on extracted wires. Without it
+# sign-off found one pin 6% over the limit at the slow corner.
+set detail_slew_margin 15
+
+# SRAM clock pins more than this far ahead of the latest register clock pin, in
+# ps, get delay buffers after the first detailed route. The skew limit is 80 ps,
+# and the second route moves the arrivals by a few ps. A BUFx2 of RVT added
+# about 90 ps at the slow corner in front of a macro's clock pin.
+set detail_macro_clock clk_core
+set detail_macro_window 60
+set detail_macro_max_buffers 3
+set detail_macro_delay_cell BUFx6f_ASAP7_75t_SL
