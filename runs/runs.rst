@@ -251,3 +251,14 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 98 after the tree
      - 0
      - not kept
+   * - route_freeze
+     - 71,021 cells, frozen RTL and outline
+     - GDS and a whole sign-off run (runs/signoff_freeze.rst)
+     - +51 / +401
+     - 0
+     - +51
+     - +66 (before the tree)
+     - slow +30.4, fast +11.9 (sign-off, both modes)
+     - 5 before the tree
+     - 0, and 0 in sign-off's DRC
+     - 65,548
