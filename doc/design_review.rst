@@ -129,7 +129,7 @@ Second review
 Later changes
 -------------
 
-Work after the reviews changed the design in four places. Each change was worked through the same way, with the case that it answers.
+Work after the reviews changed the design in five places. Each change was worked through the same way, with the case that it answers.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,7 @@ Work after the reviews changed the design in four places. Each change was worked
      - serious
      - The three leg buses are kept apart in synthesis, with no register added.
      - global route runs in the run records
+   * - The mutation check simulates the RTL as Yosys reads it, and there the admission's chain write with a variable-base part-select became a select wider than its operand, which the simulator took with a truncated index. Every segment after a read's first then pointed at bank 0 row 0, and every run failed on that rendering.
+     - serious
+     - Each of the four chain groups is written through a constant slice under its own condition. Synthesis gave the same cell count and area (71,021 cells, 11,424.1 um²).
+     - every bench run on the rendering, in the mutation check
