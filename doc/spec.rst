@@ -556,7 +556,7 @@ Both Murphi models pass: the message model in 2.8 million states and the pipelin
 Verification
 ------------
 
-The self-checking testbench is written from this specification and the interface by someone other than the RTL's authors. A Python reference model predicts each packet's outcome and placement from the same rules. The bench's runs, and the figures they print, are:
+The self-checking testbench is written from this specification and the interface, not from the RTL. A Python reference model predicts each packet's outcome and placement from the same rules. The bench's runs, and the figures they print, are:
 
 .. list-table::
    :header-rows: 1
@@ -585,6 +585,8 @@ The self-checking testbench is written from this specification and the interface
      - each reset alone and both together in mid-traffic, at the minimum length, an access in the first cycle after each reset, a reset in each cycle of a register transfer
 
 The sign-off command checks the bench on the RTL and the netlists, and the project's own scripts measure skew, insertion delay, SLVT share, utilization on the L, scan chain lengths and the rules report.
+
+Together the twelve runs take about 4 seconds of simulation and reach 99.8% of the RTL's lines and 99.0% of its branches, with no exclusion. The four points not reached look unreachable by construction: the slave's default state, the drain's clamp of the landed prefix at 256 beats, and the else arms of the two write-wait counters in the drain memory. In the mutation check the runs catch 29 of 30 mutants drawn over all modules and 18 of 20 in control logic. The survivors change only when things happen, not what reaches the ports: a write-wait counter bit stuck at 1 in the drain memory, the inverted condition of the response bubble before a publish, and the inverted advance of the landed-data refresh turn. No port-level test of ours tells them apart, so they stand as a known weakness of the bench.
 
 RTL freeze
 ----------
