@@ -207,5 +207,99 @@ if {$unmatched > 0} {
   error "pdn: $unmatched stacks without their M7-M8 cut"
 }
 
+# pdngen's M5-M6 via has 11 nm of M6 around its cut, and with its fill each
+# stack gets a 54 nm M6 pad, which is wide metal and needs 72 nm to a wire on a
+# reserved track. Each stack takes the kit's VIA56 instead, whose M6 is as
+# tall as a wire, and a bar along the track over both cuts, long enough for
+# M6's minimum area. The stack's M5 fill already covers the old via's M5.
+set m6_layer [$tech findLayer M6]
+set kit_via56 [$tech findVia VIA56]
+set m6_half_width [expr {[$m6_layer getWidth] / 2}]
+set m6_min_length [expr {int(ceil(double([$m6_layer getArea]) / [$m6_layer getWidth]))}]
+
+# Reach of a via's M6 along the track from its centre
+proc m6_reach {via} {
+  set reach 0
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+      set reach [expr {max($reach, [$box xMax])}]
+    }
+  }
+  return $reach
+}
+
+set v5_reach [m6_reach $kit_via56]
+set swapped 0
+set unmatched 0
+foreach net_name [list $pdn_power_net $pdn_ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set v5_cuts {}
+    set v6_cuts [dict create]
+    set m6_fills [dict create]
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+        switch -glob -- [$via getName] {
+          via5_6_* { lappend v5_cuts [list $box $x $y] }
+          via6_7_* { dict lappend v6_cuts $y [list $x [m6_reach $via]] }
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getWireShapeType] eq "DRCFILL"} {
+        dict lappend m6_fills [expr {([$box yMin] + [$box yMax]) / 2}] $box
+      }
+    }
+
+    foreach cut $v5_cuts {
+      lassign $cut box x5 y
+
+      # The stack's M6-M7 cut, on the same track
+      set x6 ""
+      if {[dict exists $v6_cuts $y]} {
+        foreach v6_cut [dict get $v6_cuts $y] {
+          lassign $v6_cut x reach
+          if {abs($x - $x5) <= $stack_reach && ($x6 eq "" || abs($x - $x5) < abs($x6 - $x5))} {
+            set x6 $x
+            set v6_reach $reach
+          }
+        }
+      }
+      if {$x6 eq ""} {
+        incr unmatched
+        continue
+      }
+
+      set left [expr {min($x5 - $v5_reach, $x6 - $v6_reach)}]
+      set right [expr {max($x5 + $v5_reach, $x6 + $v6_reach)}]
+      set short [expr {$m6_min_length - ($right - $left)}]
+      if {$short > 0} {
+        set left [expr {$left - ($short + 1) / 2}]
+        set right [expr {$right + ($short + 1) / 2}]
+      }
+      if {[dict exists $m6_fills $y]} {
+        set kept {}
+        foreach fill [dict get $m6_fills $y] {
+          if {[$fill xMax] >= $left && [$fill xMin] <= $right} {
+            odb::dbSBox_destroy $fill
+          } else {
+            lappend kept $fill
+          }
+        }
+        dict set m6_fills $y $kept
+      }
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $kit_via56 $x5 $y STRIPE
+      odb::dbSBox_create $swire $m6_layer $left [expr {$y - $m6_half_width}] $right [expr {$y + $m6_half_width}] STRIPE
+      incr swapped
+    }
+  }
+}
+puts "pdn: $swapped M5-M6 vias of stacks changed to VIA56 with M6 bars, $unmatched without an M6-M7 cut"
+if {$unmatched > 0} {
+  error "pdn: $unmatched stacks without their M6-M7 cut"
+}
+
 check_power_grid -net $pdn_power_net
 check_power_grid -net $pdn_ground_net

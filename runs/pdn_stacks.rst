@@ -105,12 +105,51 @@ table are ones that stock blocks break, which sign-off counts but does not
 fail. The drop estimate is the flow's own, with the macros' figures and 50 mW
 of logic.
 
-The rules report reads a special-wire path in the DEF as extended by half its
-width at both ends, as a regular wire is. OpenROAD's DEF reader and KLayout
-take such a path as ending at its points, and the GDS has the pads at 54 by
-54 nm. A square pad is written as a vertical path, so the report sees it 108
-nm tall. As it reads the DEF today it counts 175,416 M6 shapes before and
-98,630 with the middle-track stacks, all of them square pads.
+The rules report then read a special-wire path in the DEF as extended by
+half its width at both ends, as a regular wire is. OpenROAD's DEF reader and
+KLayout take such a path as ending at its points, and the GDS has the pads at
+54 by 54 nm. The reader now ends special wires at their points; with it the
+report counts 148,988 M6 shapes too close to reserved tracks on the grid of
+``pdn_m7_enclosure``.
+
+Minimum-width M6 at the stacks
+------------------------------
+
+Two 54 nm M6 shapes stand at each stack: the grid builder's M5-M6 via, whose
+11 nm enclosure of the 24 x 32 nm cut makes it 46 x 54 nm, and its M6 fill
+square over both cuts. Either is wide metal. Naming M5 among the
+minimum-width layers builds the same via, and fixing the kit's VIA56 for the
+stacks switches every level to arrays with 800 nm long M6. So the grid script
+now swaps each stack's M5-M6 via for the kit's VIA56 after the grid is built,
+whose M6 is 46 x 32 nm, removes the M6 fill there and draws a 32 nm tall bar
+along the track over both cuts, long enough for M6's minimum area. The old
+via's M5 and VIA56's M5 both lie inside other M5 of the stack in all 101,326
+stacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - With the M6 bars
+   * - Rules report, M6 tracks, floorplan
+     - 148,988 of 713,383 shapes
+     - 0 of 303,978
+   * - Rules report, M6 tracks, routed trial
+     - 148,988 of 685,207 shapes
+     - 0 of 567,113
+   * - Detailed route of the trial
+     - 0 violations
+     - 0 violations
+   * - Drop estimate after placement, VDD / VSS
+     - 0.35 % / 0.36 %
+     - 0.35 % / 0.36 %
+
+The kit's deck, its M5, V4, V5, M6, M7, V6 and V7 sections in deep mode,
+found no M6, M7, V6 or V7 marker on the trial's GDS, and the stock rules'
+counts did not grow (M5.S.5 went from 4,222 to 3,868). Deep mode counts a
+via cell's fault once per cell rather than per instance, so these counts are
+not comparable with the table above.
 
 Not checked
 -----------
