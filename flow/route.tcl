@@ -259,6 +259,13 @@ foreach pin $macro_pins {
 }
 detailed_placement
 
+# A net between two delay buffers is a trunk net too
+set trunks [clock_trunks {clk_core clk_fab}]
+puts "route: [llength $trunks] clock trunk nets after the delay buffers"
+if {[info procs tool_keep_clock_layers] ne ""} {
+  tool_keep_clock_layers $trunks $rules_clock_layers
+}
+
 # Repair on extracted parasitics. The repairs on global routes leave slew
 # misses on long nets and a few hold ends that only the extracted wires show.
 if {[info procs tool_repair_routed] ne ""} {
