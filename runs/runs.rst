@@ -262,3 +262,14 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 5 before the tree
      - 0, and 0 in sign-off's DRC
      - 65,548
+   * - route_trim
+     - 71,021 cells, frozen RTL and outline
+     - GDS and a whole sign-off run (runs/signoff_trim.rst)
+     - +51 / +401
+     - 0
+     - +51
+     - +66 (before the tree)
+     - slow +23.1, fast +9.3 (sign-off, both modes)
+     - 5 before the tree
+     - 0, and 0 in sign-off's DRC
+     - 65,715
