@@ -272,4 +272,15 @@ Area is the placed standard-cell and macro area as the router reports it.
      - slow +23.1, fast +9.3 (sign-off, both modes)
      - 5 before the tree
      - 0, and 0 in sign-off's DRC
-     - 65,715
+     - 65,653
+   * - route_release
+     - 71,021 cells, frozen RTL and outline
+     - GDS and a whole sign-off run (runs/signoff_release.rst)
+     - +62 / +368
+     - 0
+     - +62
+     - not run
+     - +10.7 (extracted, worst scene)
+     - 6 after the tree
+     - 0, and 0 in sign-off's DRC
+     - 65,576
