@@ -120,3 +120,9 @@ min = 950
 [[goal]]
 figure = "bench_place_latency_cycles"
 max = 8
+
+# outline frozen at RTL freeze: 464.724 x 357.48 um box, L at 48% of its own area
+[[goal]]
+figure = "die_area_um2"
+min = 166000
+max = 166200
