@@ -21,6 +21,7 @@ all: synth
 
 include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
+-include $(sort $(wildcard flow/views_*.mk))
 -include checks/checks.mk
 -include model/model.mk
 
