@@ -1,7 +1,105 @@
 Molecule-RPB integration notes
 ==============================
 
-Molecule-RPB is one hard block, ``rpb_top``, an L-shaped ASAP7 macro with the RDMA transport placed in its upper-right notch. The chip carries two of them, one per 400GbE port, each with its own transport and flash back end. The port behaviour is specified in the Molecule-RPB interface, and how the block works is in the Molecule-RPB specification. These notes cover what the chip must provide around the block.
+Molecule-RPB is delivered as one hard block, ``rpb_top``, an L-shaped ASAP7 macro whose upper-right notch holds the RDMA transport. The chip carries two of them, one per 400GbE port. Each has its own transport in its notch and its own flash back end below its bottom edge. What the block does at its ports is specified in the Molecule-RPB interface, and how it works inside is in the Molecule-RPB specification. These notes give what the chip team needs to place the block, clock it, power it and time it.
+
+The figures below come from run ``route_release`` (the frozen RTL of commit cfdf3f1 on the frozen outline) and its whole sign-off run, recorded in run record signoff_release, unless a row names another run. That run failed on three scan-enable pins over the slew limit at the slow corner, so the block is not signed off yet.
+
+Outline and notch
+-----------------
+
+The block's origin is the lower-left corner of its bounding box, which is also the outer corner of the L. All coordinates are in um from that origin, in the block's own orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bounding box (die)
+     - (0, 0) to (464.724, 357.48), 166,130 um², aspect 1.30:1
+   * - notch
+     - (278.856, 196.56) to (464.724, 357.48), 185.868 x 160.92 um, 40.0% of the width by 45.0% of the height
+   * - notch's inner corner
+     - (278.856, 196.56)
+   * - L area
+     - 136,220 um²
+   * - core (rows, rails and straps)
+     - (1.08, 1.08) to (463.644, 356.40), and rows stop 1.08 um short of the notch
+   * - utilization of the L (route_release)
+     - 48.1%, from 65,576 um² of cells and macros
+
+The notch is a placement and routing blockage on every layer of the block. The transport fills it, and its own pins face the block's pins on the notch's two inner edges. The outline was frozen at RTL freeze and will not change.
+
+Placement and reserved tracks
+-----------------------------
+
+Every fourth track on M6 and M7 is left out of the block's routing, power included, for the chip's own wires. The chip may route across the block on those tracks and on no other M6 or M7 track. The block's track grid starts from the kit's tracks (offset 0.016 um and pitch 0.064 um on both layers) and drops phase 3 of every four, so the reserved tracks are at, in block coordinates:
+
+- M6 (horizontal): y = 0.208 + 0.256 j um, for j = 0 to 1395 (1,396 tracks, the last at y = 357.328).
+- M7 (vertical): x = 0.208 + 0.256 j um, for j = 0 to 1814 (1,815 tracks, the last at x = 464.592).
+
+The rules report of route_release finds no block shape on or within spacing of any of them.
+
+For the chip's wires to run on these tracks, they must fall on the chip's own M6 and M7 tracks, which the kit also starts 0.016 um from the chip's origin. The block's signal pins must also fall on the chip's M4 tracks (offset 0.012 um, pitch 0.048 um) and M5 tracks (the same), so that the chip's router reaches them. With the block placed at (X, Y) and the chip reserving phase 3 of its own grid as we do, the conditions work out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Reserved tracks land on the chip's every-fourth grid when
+     - Pins on the chip's M4 and M5 tracks need
+     - Result
+   * - R0 (N)
+     - X ≡ 0 and Y ≡ 0 (mod 0.256)
+     - X ≡ 0 and Y ≡ 0 (mod 0.048)
+     - both hold for X and Y on a 0.768 um grid
+   * - MY (FN)
+     - X + 464.724 - 0.208 ≡ 0.208, so X ≡ 0.076 (mod 0.256)
+     - X + 464.724 - 0.012 ≡ 0.012, so X ≡ 0.036 (mod 0.048)
+     - never: modulo 0.016 the first gives 0.012 and the second 0.004
+   * - MX (FS)
+     - Y + 357.48 - 0.208 ≡ 0.208, so Y ≡ 0.056 (mod 0.256)
+     - Y + 357.48 - 0.012 ≡ 0.012, so Y ≡ 0 (mod 0.048)
+     - never: modulo 0.016 the first gives 0.008 and the second 0
+   * - R180 (S)
+     - both of the above
+     - both of the above
+     - never
+
+The mirrored cases fail because the block's grids are not symmetric about its centre lines. A mirror maps each track to a position set by the width (464.724 um) or the height (357.48 um), and there the M6 and M7 grid and the M4 and M5 grid end up at different offsets modulo 0.016 um, the finest step that both grids share. A mirror can put the reserved tracks on the chip's grid, but only at an offset that moves the M5 pins (under MY) or the M4 pins (under MX) off the chip's tracks by 8 nm or more. A rotation by 90 degrees turns the block's M6 wires across the chip's M6 direction, so it is ruled out as well. Besides, a mirrored copy would no longer have its notch in the upper right.
+
+Both slices are therefore placed in R0, with X and Y each a multiple of 0.768 um, the least common multiple of 0.256 and 0.048. For example, a block at (768.0, 153.6) puts its first reserved M7 track at x = 768.208, which is chip track 12,003 and so phase 3 of the chip's fours. If the chip reserves another phase p of its own grid, the origin must satisfy X ≡ 0.064 (p - 3) (mod 0.256) with X still a multiple of 0.048, which again leaves one position every 0.768 um, and the same holds for Y. The block's rows need not line up with the chip's, because the block brings its own rails, taps and fill.
+
+Pins
+----
+
+The pins are placed by the floorplan script, on M5 along the horizontal edges and on M4 along the vertical ones. Each pin is 0.3 um deep and 24 nm wide, centred on a track. On the bottom and left edges the pins reach the outline. On the notch's two edges they stop 0.1 um short of it, because the notch's blockage starts at the edge. Within each edge the single-bit controls come first, then the buses from the narrowest to the widest, each from bit 0 upwards. ``rpb_top.lef`` has the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer and pin centres
+     - Pitch
+     - Order, from the first position
+   * - notch's horizontal inner edge (y = 196.56)
+     - M5, y = 196.31, x from 282.012 to 459.996
+     - 0.288 um
+     - ``rsp_tlast``, ``rsp_tready``, ``rsp_tvalid``, ``rsp_tuser[39:0]``, ``rsp_tkeep[63:0]``, ``rsp_tdata[511:0]``, from the inner corner outwards
+   * - notch's vertical inner edge (x = 278.856)
+     - M4, x = 278.606, y from 199.788 to 242.508
+     - 0.48 um
+     - ``desc_ready``, ``desc_valid``, ``flow_credit``, ``flow_pub_valid``, ``flow_rnr``, ``flow_slot_free``, ``flow_slot_qp[7:0]``, ``flow_pub_tag[11:0]``, ``desc_data[63:0]``, from the inner corner upwards
+   * - bottom (y = 0)
+     - M5, y = 0.15, x from 125.532 to 272.172
+     - 0.24 um
+     - ``ack_valid``, ``drn_tlast``, ``drn_tready``, ``drn_tvalid``, ``ack_handle[5:0]``, ``drn_tid[5:0]``, ``drn_tuser[19:0]``, ``drn_tkeep[63:0]``, ``drn_tdata[511:0]``, from left to right
+   * - left (x = 0)
+     - M4, x = 0.15, y from 123.084 to 234.444
+     - 0.96 um
+     - ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hwrite``, ``ahb_irq``, ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``, ``scan_en``, ``scan_mode``, ``ahb_htrans[1:0]``, ``ahb_hsize[2:0]``, ``ahb_haddr[11:0]``, ``scan_in[11:0]``, ``scan_out[11:0]``, ``ahb_hrdata[31:0]``, ``ahb_hwdata[31:0]``, from bottom to top
+
+The ingress sits on the notch's bottom edge and the descriptors and flow reports on its left edge, so the transport reaches all of them across a short gap. The drain pins sit under the drain hub, about 80 um left of the notch's x. Every port that switches has a buffer of its own just inside the pin.
 
 Clocks
 ------
@@ -16,142 +114,217 @@ Clocks
    * - ``clk_core``
      - 1.0 GHz
      - 100 MHz
-     - the same clock as the transport and the back end, since all of their ports are timed to it
+     - the clock of the transport and the back end, since every core port is timed to it
    * - ``clk_fab``
      - 500 MHz
      - 100 MHz
      - asynchronous to ``clk_core``, the clock of the AHB-Lite fabric
 
-The block crosses between the two clocks internally, through synchronizers, and its constraints bound each crossing at 1.0 ns with no phase relation assumed. The chip's constraints should treat the two clocks as asynchronous. In scan shift both ports are driven from the same 100 MHz tester clock.
+Every crossing between the two clocks goes through a two-flop synchronizer inside the block, and the block's constraints bound each one at 1.0 ns. The chip should treat the two clocks as asynchronous. In scan shift the tester drives both ports with the same 100 MHz clock.
 
-Resets
-------
-
-``rst_core_n`` and ``rst_fab_n`` are active low and may be asserted and released asynchronously. Each is synchronized inside the block on both edges. The chip must hold each reset low for at least its minimum length, given in the interface under Clocks and resets, and both clocks must run through every reset, because the logic uses synchronous reset. The two resets can be applied separately or together.
-
-During a core reset the block's core handshakes are closed, ``flow_rnr`` is high and core register accesses get an AHB ERROR response. A fabric reset alone does not disturb the traffic. With ``scan_mode`` at 1 the synchronizers are bypassed and the tester drives both resets directly.
-
-Pins
-----
+The port budgets below count from the mean clock arrival at the block's registers, as its constraints do. The chip's tree should therefore reach the block's clock pins that much earlier than it reaches the registers of the transport and the back end, so that the registers on both sides of each port see the same edge. The table gives the figures for that balancing, from route_release. The mean arrival is sign-off's measure, taken over the registers only, midway between early and late. The latest pin and the spread come from our own clock check, which also counts the SRAMs' clock pins, so they bound the block's own skew.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Ports
-     - Edge
-   * - Responses
-     - ``rsp_*``
-     - notch, horizontal inner edge
-   * - Descriptors
-     - ``desc_*``
-     - notch, vertical inner edge
-   * - Credits, RNR, publish and slot reports
-     - ``flow_*``
-     - notch, vertical inner edge
-   * - Drain
-     - ``drn_*``
-     - bottom edge
-   * - Acknowledge
-     - ``ack_*``
-     - bottom edge
-   * - Registers and interrupt
-     - ``ahb_*``
-     - left edge
-   * - Clocks and resets
-     - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
-     - left edge
-   * - Test
-     - ``scan_en``, ``scan_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
-     - left edge
+   * - Clock
+     - Corner
+     - Mean register arrival (ps)
+     - Latest clock pin, SRAMs included (ps)
+     - Spread over all clock pins (ps)
+   * - ``clk_core``
+     - SS, 0.63 V, 100 C
+     - 300.0
+     - 346.2
+     - 56.8
+   * - ``clk_core``
+     - TT, 0.70 V
+     - 234.4
+     - 271.1
+     - 50.7
+   * - ``clk_core``
+     - FF, 0.77 V, 0 C
+     - 200.3
+     - 233.2
+     - 49.7
+   * - ``clk_fab``
+     - SS
+     - 58.9
+     - 64.8
+     - 4.0
+   * - ``clk_fab``
+     - TT
+     - 43.9
+     - 48.5
+     - 3.0
+   * - ``clk_fab``
+     - FF
+     - 36.3
+     - 40.6
+     - 3.5
 
-The ingress and descriptor pins face the transport across the notch's two inner edges, so those wires stay short. Pin shapes are placed by script, and their exact positions are in the LEF.
+The ``clk_core`` tree serves 22,605 clock pins (registers and the 22 SRAMs), and the ``clk_fab`` tree 71. Both trees route their trunks on M6 and M7, on the block's own tracks. The figures are the routed block's, and the chip should balance to these rather than to an abstract taken before routing.
 
-Every port except the AHB-Lite group, ``ahb_irq`` and the test ports is timed to ``clk_core``. The block's constraints assume the following budgets at its ports, in functional mode:
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time relative to their clocks. The block synchronizes both edges of each, and both clocks must run throughout a reset, because the logic uses synchronous reset. Each reset must stay low for at least its minimum length, with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - At nominal clocks
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles
+     - 16 ns
+   * - ``rst_fab_n``
+     - 8 ``clk_fab`` cycles and 8 ``clk_core`` cycles
+     - 16 ns
+
+Both cycle counts must be met, so a slow clock lengthens the time. The two resets can be asserted and released separately or together, and their release needs no order. Within each domain the logic leaves reset first and the ports open one cycle later. The rules for accesses and traffic around a reset are in the Molecule-RPB interface, section Clocks and resets. In this build ``READS`` is 48, so the transport receives 48 credits after each core reset, one per cycle.
+
+With ``scan_mode`` at 1 the reset ports reach the logic directly, bypassing the synchronizers, so the tester drives them on the shift clock.
+
+Port budgets
+------------
+
+The block's constraints assume the following of its neighbours. An input delay is the time after the clock edge at which the neighbour's data arrives at the block's pin, the latest (max) and the earliest (min). An output delay is the time before the next edge that the neighbour needs the data (max), and its hold requirement (min). Both count from the block's mean register arrival above. The block's uncertainty (30 ps for setup on ``clk_core``, 60 ps on ``clk_fab``, 8 ps for hold on both) and its derates (5%, and 10% on the SRAMs) apply to its own side of each port path, so the neighbours' figures need no margin for them.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Input arrives by
-     - Output required by
-   * - ``rsp_*``
-     - 350 ps
-     - 400 ps
-   * - ``desc_*``
-     - 450 ps
-     - 400 ps
+     - Clock
+     - Input max / min (ps)
+     - Output max / min (ps)
+   * - ``rsp_tvalid``, ``rsp_tdata``, ``rsp_tkeep``, ``rsp_tlast``, ``rsp_tuser``
+     - ``clk_core``
+     - 350 / 0
+     -
+   * - ``rsp_tready``
+     - ``clk_core``
+     -
+     - 400 / 0
+   * - ``desc_valid``, ``desc_data``
+     - ``clk_core``
+     - 450 / 0
+     -
+   * - ``desc_ready``
+     - ``clk_core``
+     -
+     - 400 / 0
    * - ``flow_*``
+     - ``clk_core``
      -
-     - 400 ps
-   * - ``drn_*``
-     - 500 ps
-     - 500 ps
-   * - ``ack_*``
-     - 500 ps
+     - 400 / 0
+   * - ``drn_tvalid``, ``drn_tdata``, ``drn_tkeep``, ``drn_tlast``, ``drn_tid``, ``drn_tuser``
+     - ``clk_core``
      -
-   * - ``ahb_*``, on ``clk_fab``
-     - 1.0 ns
-     - 1.0 ns
-   * - all ports in scan shift
-     - 2.5 ns
-     - 2.5 ns
+     - 500 / 0
+   * - ``drn_tready``, ``ack_valid``, ``ack_handle``
+     - ``clk_core``
+     - 500 / 0
+     -
+   * - AHB-Lite inputs
+     - ``clk_fab``
+     - 1000 / 0
+     -
+   * - AHB-Lite outputs and ``ahb_irq``
+     - ``clk_fab``
+     -
+     - 1000 / 0
+   * - ``rst_core_n``, ``rst_fab_n``
+     - their own clock
+     - 500 / 0, and at most 1 ns from the pin to the first synchronizer stage
+     -
+   * - ``scan_in``, ``scan_out`` in functional mode (idle)
+     - ``clk_core``
+     - 500 / 0
+     - 500 / 0
+   * - every port in scan shift
+     - the shift clock
+     - 2500 / 0
+     - 2500 / 0
 
-An input figure is the latest arrival after the clock edge at the block's pin. An output figure is the time that the receiver outside needs before the next edge. Each input is taken as driven by a BUFx4, and each output as loaded by 8 fF.
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by 8 fF. For example, the transport's register that drives ``rsp_tdata`` must have its data at the block's pin within 350 ps of the edge, which leaves 650 ps of the cycle to the block, and it must not change the data before the edge itself.
 
-Notch, layers and reserved tracks
----------------------------------
+Power
+-----
 
-The block's bounding box has an aspect ratio of 1.3:1, and the notch is 40% of its width by 45% of its height. The block places and routes nothing in the notch, and the transport fills it. The outline is frozen at RTL freeze, and the LEF gives the final size.
-
-The block routes signals on M1 to M7. M8 and M9 carry its power, and the M9 straps are its VDD and VSS pins, which the chip's grid must land on. The block's own static drop is held to about 2.0% from those pins, against its limit of 2.5% per rail. The chip's drop to the pins adds to it, so the chip must budget its grid within what is left of its total.
-
-Every fourth track on M6 and M7, across the whole block, is reserved for the chip's own routing and carries no block wire. The chip may route over the block on those tracks only, at a pitch of 256 nm (four times the 64 nm track pitch). The LEF shows which tracks they are.
-
-Scan
-----
-
-The block has 12 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with lengths within 10% of each other. ``scan_en`` enables shift and is also the test enable of every clock gate. ``scan_mode`` is 1 throughout every test mode. The chip must hold both at 0 in functional operation. The fabric flops join their chain through a lockup latch. The kit's scan flop has only an inverted output, so the chains invert along their length, and patterns must be generated from the stitched netlist.
-
-Duties of the transport
------------------------
-
-- Send a descriptor only while a credit is in hand, and spend one per descriptor. The block sends ``READS`` credits after each core reset, one per cycle.
-- Send a read's RDMA read request only after ``flow_pub_valid`` has reported its tag. Responses for a read that was not reported are dropped as out of window.
-- Keep at most four descriptors per QP outstanding, counting each from its handshake until ``flow_slot_free`` reports its QP on ``flow_slot_qp``. A fifth descriptor for a QP waits at the head of the queue and blocks every QP behind it.
-- Send each response packet with its QP, PSN and opcode on every beat, and whole 64-byte beats (``rsp_tkeep`` is not used).
-- On a core reset, clear the credit count and the per-QP slot counts, and forget every descriptor that was not reported as published.
-
-``flow_rnr`` is high while the block holds credits back below its free-space floor, and while the core is in reset.
-
-Duties of the back end
-----------------------
-
-- Take drain beats by ``drn_tvalid`` and ``drn_tready``. Beats of up to four reads may interleave, so each is sorted by ``drn_tid`` and placed at its beat index in ``drn_tuser``.
-- Acknowledge each read once, by its ``drn_tid``, in the cycle in which its last beat (``drn_tlast``) is taken or later. The block frees the read's space only on that acknowledge.
-- On a core reset, drop every read that was not acknowledged and never acknowledge it afterwards, because its handle can be reused by a new read.
-
-Hand-off views
---------------
-
-Make builds every view from a clean checkout of the repository and the installed tools.
+The block takes its supply on M9 only. Its VDD and VSS pins are 226 vertical M9 straps, 0.8 um wide, alternating between the nets every 2.048 um, so each net has a strap every 4.096 um (64 M7 tracks).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the routed block, merged with the layouts of its cells
-   * - LEF
-     - the abstract, with the L outline and nothing in the notch, pins on their edges, M9 supply pins, and M6 and M7 obstructions that leave the reserved tracks open
-   * - Liberty
-     - the block's timing model at each sign-off corner
-   * - netlist
-     - the routed Verilog netlist with scan stitched
-   * - SPEF
-     - the extracted parasitics of the routed block
-   * - SDC
-     - the constraints of ``func`` and ``shift``, arranged by clock and interface
+   * - Net
+     - Straps
+     - Centres (x, um)
+   * - VDD
+     - 113
+     - 2.128 + 4.096 i, for i = 0 to 112 (the last at 460.880)
+   * - VSS
+     - 113
+     - 4.176 + 4.096 i, for i = 0 to 112 (the last at 462.928)
 
-The rules report of the routed database goes with the views. It shows that no block wire lies on a reserved track, that every clock net above the leaf level stays on M6 and M7, and that every listed cell has its padding.
+The 135 straps from x = 2.128 to 276.560 run the full height, from y = 1.04 to 356.41. The 91 straps from x = 278.608 to 462.928 lie under the notch and run from y = 1.04 to 196.06.
+
+Each strap is centred on the middle open M7 track of its group of four (x ≡ 0.080 mod 0.256 in block coordinates), so on the R0 placement grid above the straps of both slices have the same phase on the chip's grid. The block has no M8 straps. Its M8 holds only the pads of the via stacks that join the M1 and M2 rails and the SRAMs' M4 supply pins to the straps, so the chip routes no M8 over the block.
+
+The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.39% (9.76 mV at the typical 0.70 V) on the worst rail, at 277.3 mW on the sustained workload, of which 226.2 mW are the SRAMs (route_release). That leaves the chip 1.10%, or 7.7 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
+
+That drop matters. The block draws about 396 mA a rail, about 3.5 mA a strap. By the kit's extraction value for M9 (8.9 ohm a micron at 40 nm width), an 0.8 um strap has about 0.45 ohm a micron, so a full-height strap fed only at its two ends would drop about 3.5 mA x 0.45 x 355 / 8 = 69 mV at its middle. Fed every s um along its length it drops about 9.9 uA/um x 0.45 ohm/um x s² / 8, which is 0.2 mV at s = 20 um and 1.4 mV at s = 50 um. The chip should therefore feed every strap along its length from above M9, for example with straps or bumps on the Pad layer crossing the block's straps every few tens of microns.
+
+Scan
+----
+
+The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement. In route_release nine chains hold 1,888 flops and three hold 1,887. The kit's scan flop has only an inverted output, so a chain of even length passes data through true and one of odd length inverts it, and our shift check passes every chain end to end on that netlist. Chain 0 starts with the 71 ``clk_fab`` flops and passes to the core flops through a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage.
+
+In scan shift the tester drives both clock ports with the same 100 MHz clock and holds ``scan_en`` and ``scan_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. The chip must hold both at 0 in functional operation. Patterns must be generated from the stitched netlist ``rpb_top.v``, since the chain order comes from placement.
+
+Duties of the neighbours
+------------------------
+
+The block relies on its neighbours for a few rules that it cannot check. They are specified in the Molecule-RPB interface, and the chip must keep them.
+
+- The transport sends a read's RDMA read request only after the block has reported the read on ``flow_pub_valid`` (section Descriptors). Responses for a read that was not reported are dropped as out of window.
+- The transport keeps at most four descriptors per QP outstanding, each counted from its handshake until ``flow_slot_free`` reports its QP (section Descriptors). A fifth waits at the head of the queue and blocks every QP behind it.
+- The transport spends one credit per descriptor, and after a core reset it clears its credits and its per-QP counts and forgets every descriptor that was not reported as published (sections Credits and publish reports, and Clocks and resets).
+- The transport does not reuse a PSN range on a QP while responses from its last use can still arrive (section Descriptors).
+- The back end acknowledges each read exactly once, no earlier than the cycle of its last beat, and after a core reset it drops every read that it had not acknowledged (sections Drain, and Clocks and resets).
+
+Hand-off views
+--------------
+
+Make builds every view from a clean checkout and the installed tools into ``build/rpb/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rpb_top.lef``
+     - the abstract: the L outline with the notch blocked, the signal pins, the M9 straps as VDD and VSS pins, and obstructions on M6 and M7 that leave the reserved tracks open
+   * - ``rpb_top_SS.lib``, ``rpb_top_TT.lib``, ``rpb_top_FF.lib``
+     - the block's timing model at each corner
+   * - ``rpb_top_SS.spef``, ``rpb_top_TT.spef``, ``rpb_top_FF.spef``
+     - the extracted parasitics of the routed block
+   * - ``rpb_top_func.sdc``, ``rpb_top_shift.sdc``
+     - the block's constraints in the functional and scan shift modes, by clock and interface, with the budgets above
+   * - ``rpb_top.v``
+     - the routed netlist with the scan chains stitched, for timing, simulation and test patterns
+   * - ``rpb_top_physical.v``
+     - the same netlist with the physical-only cells (taps, decaps and fillers), for LVS
+   * - ``rpb_top.gds``
+     - the routed block merged with the layouts of its cells and SRAMs
+   * - ``rules_report.txt``
+     - the manufacturability rules on the routed database: no block shape on or too close to a reserved track, clock trunks on M6 and M7 only, and padding beside every listed cell
+
+The views leave some things out, and the chip's analysis must allow for them:
+
+- The Liberty models are estimates where a path meets an SRAM, because the ASAP7 fakerams have one typical timing view, which the block uses at every corner with a 10% derate.
+- The kit has one set of extraction rules, so the three SPEF files carry the same parasitics (309.5 pF of wire capacitance at each corner in route_release).
+- Nothing models signal integrity. Coupling between the chip's wires on the reserved tracks and the block's wires on the tracks beside them was not analysed.
+- There is no power model. The block's power is the sign-off figure above, on the sustained workload.
+- The kit has no antenna rules, so the views carry no antenna data.
