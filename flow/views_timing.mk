@@ -1,0 +1,58 @@
+# Timing views for chip integration: parasitics and timing model per corner, port constraints per mode
+
+TIMING_VIEWS_DIR := $(BUILD)/views
+TIMING_WORK_DIR := $(TIMING_VIEWS_DIR)/timing
+TIMING_CORNERS := SS TT FF
+TIMING_MODES := func shift
+
+# The routed database that the views are written from. TIMING_FROM= takes
+# final/ as it stands, without asking the flow to bring it up to date.
+TIMING_FROM ?= $(FINAL_STAMP)
+TIMING_DB := $(BUILD)/final/$(TOP).odb
+
+TIMING_SCRIPTS := flow/views_timing.tcl flow/settings/kit.tcl flow/settings/detail.tcl $(PNR_HOOKS)
+TIMING_MODEL_SDC := $(TIMING_WORK_DIR)/func_model.sdc
+
+timing_lib = $(TIMING_VIEWS_DIR)/$(TOP)_$(1).lib
+timing_spef = $(TIMING_VIEWS_DIR)/$(TOP)_$(1).spef
+timing_insertion = $(TIMING_WORK_DIR)/$(TOP)_$(1).insertion
+
+.PHONY: views-timing
+
+views-timing: $(foreach corner,$(TIMING_CORNERS),$(call timing_lib,$(corner)) $(call timing_spef,$(corner))) \
+  $(foreach mode,$(TIMING_MODES),$(TIMING_VIEWS_DIR)/$(TOP)_$(mode).sdc)
+
+# Functional constraints without the drivers
+# write_timing_model counts a driving cell on the clock port into every arc,
+# so the model is written from a copy without them.
+$(TIMING_MODEL_SDC): constraints/func.sdc
+	mkdir -p $(dir $@)
+	{ echo '# constraints/func.sdc without its set_driving_cell lines, written by make views-timing'; \
+	  sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc; } > $@
+	! grep -q '^[[:space:]]*set_driving_cell' $@
+
+# One session a corner, with only that corner's Liberty loaded
+$(TIMING_VIEWS_DIR)/$(TOP)_%.lib $(TIMING_VIEWS_DIR)/$(TOP)_%.spef $(TIMING_WORK_DIR)/$(TOP)_%.insertion: \
+  $(TIMING_MODEL_SDC) $(TIMING_SCRIPTS) $(TIMING_FROM)
+	mkdir -p $(TIMING_VIEWS_DIR) $(TIMING_WORK_DIR)
+	test -f $(TIMING_DB)
+	RPB_CORNER=$* RPB_IN=$(TIMING_DB) RPB_OUT=$(TIMING_WORK_DIR) RPB_MODEL_SDC=$(TIMING_MODEL_SDC) \
+	  $(call pnr_run,flow/views_timing.tcl,$(TIMING_WORK_DIR)/$(TOP)_$*.log) > /dev/null \
+	  || { tail -20 $(TIMING_WORK_DIR)/$(TOP)_$*.log; exit 1; }
+	mv $(TIMING_WORK_DIR)/$(TOP)_$*.lib $(TIMING_WORK_DIR)/$(TOP)_$*.spef $(TIMING_VIEWS_DIR)/
+
+# Port constraints by mode
+# Each file opens with the insertion delays of every corner, which its budgets
+# count from, and goes on with the committed constraints.
+$(TIMING_VIEWS_DIR)/$(TOP)_%.sdc: constraints/handoff_%.sdc \
+  $(foreach corner,$(TIMING_CORNERS),$(call timing_insertion,$(corner)))
+	{ echo '# $(TOP), mode $*, for chip integration: written by make views-timing from'; \
+	  echo '# constraints/handoff_$*.sdc and the insertion delays of the routed database'; \
+	  echo ''; \
+	  echo '# Early and late clock arrival at the registers behind each clock port, in ps, by corner'; \
+	  echo 'set rpb_insertion [dict create]'; \
+	  $(foreach corner,$(TIMING_CORNERS),\
+	    while read clock value; do echo "dict set rpb_insertion $(corner) $$clock $$value"; done \
+	      < $(call timing_insertion,$(corner));) \
+	  echo ''; \
+	  cat constraints/handoff_$*.sdc; } > $@
