@@ -517,6 +517,15 @@ Scan
 
 Flops are swapped for scan flops after the floorplan and stitched by location after global placement into 12 chains whose lengths are within 10% of each other. With about 22,400 flops that is about 1,870 a chain, and a stitch by location can split them to within one flop. A chain load takes about 19 us at 100 MHz. A lockup latch joins the fabric flops to their chain, and no chain ends on a synchronizer's first stage. The kit's scan flop has only an inverted output, so the chains invert along their length.
 
+Scan-enable distribution
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches about 22,800 pins (every scan flop's SE and the clock gates' test enables), and ``scan_mode`` a handful of reset bypass gates. Both sign-off modes hold these two ports constant, so the flow's timer computes no slew on their nets and its repairs left them as long chains. On route_release the worst one had 27 stages and a 190 um net of two loads, and sign-off read 410 ps against the 320 ps limit at SS. We therefore build both trees by script after global placement, from the loads' locations, and strip whatever tree placement made before.
+
+Each net of the tree is sized to reach at most half the limit, 160 ps at SS, so that a detour or the difference between the flow's timer and sign-off's cannot take it over. The driver is ``BUFx6f`` of RVT, whose output slew at SS is 60 ps into 23 fF and 116 ps into 46 fF. A leaf group holds at most 16 loads within 30 um (half-perimeter). That is 16.4 fF of SE pins and about 10 fF of wire, so about 70 ps. Above the leaves a group holds at most 8 buffer inputs (9 fF) within 60 um, about 75 ps with its wire. The wire itself adds a distributed-RC slew of about 0.9 r c L². On M2 (46 ohm/um, 0.185 fF/um) that is 28 ps for 60 um and 290 ps for 190 um, which is why no link is longer than 60 um. Links that must be longer, near the top of the tree, get repeaters every 60 um. A load that takes the port inverted (a gate's own inverter) goes behind one inverter at the root and a tree of its own.
+
+The flow times the trees in a third mode of its own, ``case_free``, with these ports free and no clocks, at the slow corner. Every electrical repair therefore sees their slews, and the route stage writes their worst slew to ``case_trees.txt``.
+
 Power grid
 ~~~~~~~~~~
 

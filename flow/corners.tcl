@@ -28,19 +28,30 @@ foreach corner {slow fast} {
 # them are timed as one clock. Reading again after the tree updates both modes.
 # The tree is built and balanced in the functional mode alone, because in shift
 # the balancing tries to bring the fabric tree to the core tree's latency.
-set mode_scenes_defined 0
-proc read_modes {{modes {func shift}}} {
-  global corner_files mode_scenes_defined
+# A third mode, for the flow only, leaves the ports that case analysis holds
+# free and has no clocks. Its one scene, at the slow corner, gives the slews of
+# the scan_en and scan_mode trees, which both sign-off modes hold constant.
+set case_free_sdc [file join [file dirname [file normalize [info script]]] case_free.sdc]
+set mode_scenes {}
+proc read_modes {{modes {func shift case_free}}} {
+  global corner_files mode_scenes case_free_sdc
   set_mode func
   read_sdc -mode func $::env(RPB_SDC)
   if {"shift" in $modes && [info exists ::env(RPB_SHIFT_SDC)] && $::env(RPB_SHIFT_SDC) ne ""} {
     read_sdc -mode shift $::env(RPB_SHIFT_SDC)
-    if {!$mode_scenes_defined} {
+    if {"shift" ni $mode_scenes} {
       foreach corner {slow fast} {
         define_scene shift_$corner -mode shift -liberty [dict get $corner_files $corner]
       }
+      lappend mode_scenes shift
     }
   }
-  set mode_scenes_defined 1
+  if {"case_free" in $modes} {
+    read_sdc -mode case_free $case_free_sdc
+    if {"case_free" ni $mode_scenes} {
+      define_scene case_free_slow -mode case_free -liberty [dict get $corner_files slow]
+      lappend mode_scenes case_free
+    }
+  }
   set_scene slow
 }

@@ -44,8 +44,8 @@ foreach port [get_ports -quiet $place_case_ports] {
     -buffer_name [get_name $port]_port -net_name [get_name $port]_port
 }
 
-# scan_en is held by case analysis in the functional mode, so its buffer tree
-# is only built when repair is told to take such ports too.
+source $flow_dir/case_tree.tcl
+
 estimate_parasitics -placement
 repair_all_nets
 repair_timing -setup -setup_margin 0

@@ -86,99 +86,7 @@ foreach {layers adjustment} $route_layer_adjustments {
 global_route -allow_congestion -verbose -congestion_report_file $out/congestion_first.rpt
 estimate_parasitics -global_routing
 
-# Long scan enable nets
-# The router's timer reads the slew at the far pins of a long net well below
-# what sign-off reads (256 ps against 471 ps at the far scan enables of a
-# 195 um net, limit 320 ps), and the scan enable tree, held by case analysis,
-# is repaired only where a limit breaks. Each of its nets that spans more than
-# detail_case_net_span um gives the farther half of its loads to a buffer of
-# their own, placed among them, and the new nets are looked at in turn.
-proc case_tree_nets {ports} {
-  set block [ord::get_db_block]
-  set nets {}
-  set queue {}
-  foreach port $ports {
-    set bterm [$block findBTerm $port]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend queue [$bterm getNet]
-    }
-  }
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-set queue [case_tree_nets $place_case_ports]
-set split 0
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {[$iterm isOutputSignal]} {
-      set driver [list $x $y]
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {$driver eq "" || [llength $loads] < 2} {
-    continue
-  }
-  set xs [concat [lindex $driver 0] [lmap entry $loads {lindex $entry 1}]]
-  set ys [concat [lindex $driver 1] [lmap entry $loads {lindex $entry 2}]]
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
-  if {$span <= $detail_case_net_span} {
-    continue
-  }
-
-  set loads [lmap entry $loads {
-    list {*}$entry [expr {abs([lindex $entry 1] - [lindex $driver 0]) + abs([lindex $entry 2] - [lindex $driver 1])}]
-  }]
-  set far [lrange [lsort -real -index 3 $loads] [expr {[llength $loads] / 2}] end]
-  if {[llength $far] < 2} {
-    continue
-  }
-  set pins {}
-  set cx 0.0
-  set cy 0.0
-  foreach entry $far {
-    set iterm [lindex $entry 0]
-    lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set cx [expr {$cx + [lindex $entry 1]}]
-    set cy [expr {$cy + [lindex $entry 2]}]
-  }
-  set location [list [expr {$cx / [llength $far] / $micron}] [expr {$cy / [llength $far] / $micron}]]
-  set buffer [insert_buffer -buffer_cell $place_port_buffer -load_pins $pins -location $location \
-    -buffer_name scan_enable_split -net_name scan_enable_split]
-  incr split
-  foreach pin [get_pins -of_objects $buffer -filter "direction==output"] {
-    lappend queue [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  }
-
-  # The near half stays on the net, which can still be too long
-  lappend queue $net
-}
-puts "route: $split scan enable nets split"
-
-# Repair on routed parasitics, then route again. The scan_en tree is held by
-# case analysis in both modes, so repair takes such nets only when told to.
+# Repair on global routes, then route again
 repair_all_nets
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $detail_hold_margin
@@ -229,6 +137,8 @@ if {[info procs tool_time_extracted] ne ""} {
 # gets delay buffers in front of it, one at a time, as long as the timer on
 # the extracted wires finds it early. The new nets have no wire yet, so each
 # buffer goes at the pin, and legalization puts it by the macro's halo.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set registers {}
 set macro_pins {}
 foreach pin [all_registers -clock_pins -clock $detail_macro_clock] {
@@ -272,9 +182,9 @@ if {[info procs tool_repair_routed] ne ""} {
   tool_repair_routed $rules
 }
 
-# The repair on extracted wires leaves the scan_en tree alone, whose far pins
-# came out over the slew limit once a detour lengthened one of its nets. The
-# router takes up the new buffers with the fill below.
+# Electrical repair on the extracted wires, with a margin for the difference
+# between this timer and sign-off's at far pins. The router takes up the new
+# buffers with the fill below.
 if {[info procs tool_time_extracted] ne ""} {
   tool_time_extracted $rules
 } else {
@@ -317,6 +227,7 @@ foreach scene {slow fast shift_slow shift_fast} {
 report_worst_slack -min -digits 1 >> $out/hold.txt
 report_clock_skew -digits 1 > $out/skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+report_check_types -max_slew -scenes case_free_slow > $out/case_trees.txt
 
 # Router violations fail the stage
 if {[info procs tool_check_routes] ne ""} {

@@ -4,9 +4,6 @@
 # pins of bank 3 missed hold by up to 5 ps at the fast corner once extracted.
 set detail_hold_margin 20
 
-# Longest span of a net of the scan enable tree, in um
-set detail_case_net_span 80
-
 set detail_bottom_layer M2
 set detail_top_layer M7
 set detail_drc_limit 0

@@ -20,3 +20,14 @@ set place_wns_target_fab -0.100
 # Every port that switches gets a buffer of its own
 set place_port_buffer BUFx4_ASAP7_75t_R
 set place_case_ports {scan_en scan_mode}
+
+# Trees of the ports held by case analysis. The sizes keep every net's slew
+# under half the 320 ps limit at the slow corner (Scan-enable distribution in
+# the specification).
+set place_case_buffer BUFx6f_ASAP7_75t_R
+set place_case_leaf_fanout 16
+set place_case_leaf_span 30
+set place_case_fanout 8
+set place_case_span 60
+set place_case_reach 60
+set place_case_inverter INVx4_ASAP7_75t_R
