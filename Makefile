@@ -36,7 +36,7 @@ SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-rules check-clock check-vt check-scan-shift check-xprop; do \
+	for check in check-rules check-clock check-vt check-scan-shift check-xprop views-layout views-timing check-abstract check-model; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
