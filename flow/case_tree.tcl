@@ -8,7 +8,9 @@
 # place_case_leaf_span um, and each group gets a buffer at the load nearest its
 # centre. The buffers are grouped again the same way, with place_case_fanout
 # and place_case_span, until one is left. A link longer than place_case_reach
-# gets repeaters along it. The sizes come from the slew limit at the slow corner
+# gets repeaters along it. Every cell of the tree is held with dont_touch,
+# because the later repairs removed buffers from it and left nets of up to
+# 166 um on trial t1. The sizes come from the slew limit at the slow corner
 # (see Scan-enable distribution in the specification).
 
 proc case_tree_groups {points fanout span} {
@@ -97,6 +99,7 @@ proc case_tree_reach {pin x y driver_x driver_y} {
     lassign [case_tree_free_point $x $y] x y
     set buffer [insert_buffer -buffer_cell $place_case_buffer -load_pins $pin -location [list $x $y] \
       -buffer_name case_tree_repeater -net_name case_tree_repeater]
+    lappend ::case_tree_cells $buffer
     set pin [get_pins -of_objects $buffer -filter "direction==input"]
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     incr added
@@ -205,6 +208,7 @@ proc case_tree_build {net root_x root_y} {
       }
       set buffer [insert_buffer -buffer_cell $place_case_buffer -load_pins $pins -location [list $x $y] \
         -buffer_name case_tree_buffer -net_name case_tree_buffer]
+      lappend ::case_tree_cells $buffer
       lappend next [list [get_pins -of_objects $buffer -filter "direction==input"] $x $y]
       incr buffers
     }
@@ -225,6 +229,7 @@ proc case_tree_build {net root_x root_y} {
   return "$loads loads, $level levels, $buffers buffers, $repeaters repeaters"
 }
 
+set case_tree_cells {}
 foreach port $place_case_ports {
   set port_buffer NULL
   set port_net [[$block findBTerm $port] getNet]
@@ -264,3 +269,7 @@ foreach port $place_case_ports {
   }
   puts "case tree: $port, [case_tree_build $net $root_x $root_y]"
 }
+
+# Held only once every tree stands, since a buffer cannot go in front of a
+# held cell
+set_dont_touch $case_tree_cells
