@@ -284,3 +284,14 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 6 after the tree
      - 0, and 0 in sign-off's DRC
      - 65,576
+   * - case_trees t1 / t2
+     - 71,021 cells, frozen RTL and outline
+     - GDS, sign-off electrical and slack only (runs/case_trees.rst)
+     - +60 / +417 (t1)
+     - 0
+     - +60 (t1)
+     - not run
+     - +9.1 / +12.0 (sign-off, worst corner)
+     - 6 (t1)
+     - 0 router violations
+     - 65,166 (t1)
