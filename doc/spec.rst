@@ -529,7 +529,7 @@ The flow times the trees in a third mode of its own, ``case_free``, with these p
 Power grid
 ~~~~~~~~~~
 
-Power comes in on M9 and M8 only. The M9 straps are the block's supply pins, and the M1 and M2 rails and the macros' M4 supply stripes reach them through stacked vias, which keep off the reserved M6 and M7 tracks. M8 ties the M9 straps together.
+Power comes in on M9 only. The M9 straps are the block's supply pins, and the M1 and M2 rails and the macros' M4 supply stripes reach them through stacked vias, which keep off the reserved M6 and M7 tracks. M8 carries only the stacks' pads, because M8 straps put their M8-M9 cuts too close to those of the rails' stacks (see the grid script), so the chip ties the M9 straps together above the block.
 
 .. list-table::
    :header-rows: 1
@@ -577,13 +577,13 @@ The self-checking testbench is written from this specification and the interface
    * - ``+test=latency``
      - uncontended placement, prints ``place_latency_cycles`` (at most 8)
    * - ``+test=order``
-     - packets out of order within a read and across QPs, PSN wrap
+     - packets out of order within a read and across QPs, a younger read's packets while older active reads wait for data, each drained within its latency bound
    * - ``+test=duplicate``
      - duplicates in the pipeline and after landing, read-id reuse
    * - ``+test=malformed``
      - short and long packets with good retries, partial retries, malformed descriptors
    * - ``+test=window``
-     - out-of-window packets, packets during publish
+     - out-of-window packets, packets during publish, PSN wrap, a late copy of a retired read's packet in each of 24 cycles around the publish of the next read in its QP slot
    * - ``+test=admission``
      - back-to-back descriptors on one QP, a fifth descriptor, shortage of segments, the floor with credits and RNR
    * - ``+test=drain``
@@ -593,9 +593,13 @@ The self-checking testbench is written from this specification and the interface
    * - ``+test=reset_core``, ``+test=reset_fab``, ``+test=reset_both``
      - each reset alone and both together in mid-traffic, at the minimum length, an access in the first cycle after each reset, a reset in each cycle of a register transfer
 
+Besides the checks of each run, the bench watches every port in every cycle. For example, ``rsp_tready`` may drop for one cycle only, and only in the third cycle after two first beats were taken back to back, because only first beats read the QP context and the segment map, and the bubble is planned a cycle ahead of the port register.
+
 The sign-off command checks the bench on the RTL and the netlists, and the project's own scripts measure skew, insertion delay, SLVT share, utilization on the L, scan chain lengths and the rules report.
 
-Together the twelve runs take about 4 seconds of simulation and reach 99.8% of the RTL's lines and 99.0% of its branches, with no exclusion. The four points not reached look unreachable by construction: the slave's default state, the drain's clamp of the landed prefix at 256 beats, and the else arms of the two write-wait counters in the drain memory. In the mutation check the runs catch 29 of 30 mutants drawn over all modules and 18 of 20 in control logic. The survivors change only when things happen, not what reaches the ports: a write-wait counter bit stuck at 1 in the drain memory, the inverted condition of the response bubble before a publish, and the inverted advance of the landed-data refresh turn. No port-level test of ours tells them apart, so they stand as a known weakness of the bench.
+Together the twelve runs take about 2 to 4 seconds of simulation and reach 99.8% of the RTL's lines and 99.0% of its branches, with no exclusion. The four points not reached look unreachable by construction: the slave's default state, the drain's clamp of the landed prefix at 256 beats, and the else arms of the two write-wait counters in the drain memory. In the mutation check the runs catch 29 of 30 mutants drawn over all modules and 20 of 20 in control logic.
+
+The one survivor is bit 1 of the drain memory's map write-wait counter (``map_wait``) stuck at 1 where the counter is compared with 3, so that the counter stops at 1. No port can tell it apart. Admission raises the map and context write requests of the drain copies together, and both are granted by the same condition, so the two requests are equal in every cycle, and so are the two counters. The context counter still reaches 3 and forces both writes in the same cycle as before. The state that the mutant needs, a map write waiting without its context write, is never reached. A formal comparison of the publish stage and the drain memory with a copy that carries the mutant, from reset and with every other input free, found the grants of the two equal in every cycle, and it does find a difference when the context counter is given the same fault.
 
 RTL freeze
 ----------
