@@ -144,6 +144,14 @@ Open
 
 - Repeaters over the banks need a path round the macros, or the tree's
   upper links a wider driver, to keep every link at 60 um.
+- ``make grt`` on t1 still leaves 6 gcells at the margin or one track over.
+  They sit at two places. Four are at the lower end of the pin channel
+  between bank 0's halves (x 325 to 338 um, y 91 to 92 um), where the channel
+  meets the 4.1 um gap between bank 2's top edge and bank 0's bottom edge.
+  Two are at the upper left corner of the QP context's upper macro (x 222 um,
+  y 197 to 200 um). Both are channel mouths at macro corners. The fix is not
+  yet made: a partial placement blockage at the two mouths, or a wider gap
+  between the lower leg's bank rows.
 - The route stage's ``case_trees.txt`` reports the worst slew of the whole
   case-free scene, which covers every net, not the trees alone.
 - Not run on either trial: the whole sign-off command and the own checks
