@@ -336,6 +336,7 @@ module rpb_tb;
   int place_latency_max = -1000;
   int latency_packets = 0;
   int landed_history [1024];
+  bit first_history [1024];
 
   // ------------------------------------------------------------------
   // Utilities
@@ -351,6 +352,11 @@ module rpb_tb;
     if (hi <= lo)
       return lo;
     return lo + int'(rnd() % unsigned'(hi - lo + 1));
+  endfunction
+
+  // Index into the per-cycle histories. A size cast of a cycle number would stay signed.
+  function automatic int history_slot(input int at);
+    return at & 1023;
   endfunction
 
   function automatic bit chance(input int percent);
@@ -874,8 +880,10 @@ module rpb_tb;
 
   function automatic void rsp_monitor();
     if (rsp_cur_valid && rsp_tvalid === 1'b1 && rsp_tready === 1'b1) begin
-      if (rsp_beat == 0)
+      if (rsp_beat == 0) begin
         rsp_outcome = classify(rsp_cur);
+        first_history[history_slot(cycle)] = 1'b1;
+      end
       if (rsp_cur.read >= 0 && rsp_cur.kind != K_RACY)
         rd_last_rsp_cycle[rsp_cur.read] = cycle;
       if (rsp_outcome == OUT_PLACED)
@@ -909,9 +917,14 @@ module rpb_tb;
     end
     if ($isunknown({desc_ready, rsp_tready, drn_tvalid, flow_credit, flow_rnr, flow_pub_valid, flow_slot_free}))
       fail("a port control output is unknown");
+    // Only first beats read the QP context and the segment map, and a bubble is planned a
+    // cycle ahead of the port register, so every bubble follows two first beats taken back to back.
     if (rsp_tready !== 1'b1) begin
       if (rsp_low_last)
         fail("rsp_tready low for two cycles in a row");
+      if (!first_history[history_slot(cycle - 2)] || !first_history[history_slot(cycle - 3)])
+        fail($sformatf("rsp_tready bubble without first beats taken three and two cycles before (%b %b)",
+                       first_history[history_slot(cycle - 3)], first_history[history_slot(cycle - 2)]));
       rsp_low_last = 1'b1;
     end else begin
       rsp_low_last = 1'b0;
@@ -1197,7 +1210,8 @@ module rpb_tb;
     forever begin
       @(posedge clk_core);
       cycle++;
-      landed_history[10'(cycle)] = land_count;
+      landed_history[history_slot(cycle)] = land_count;
+      first_history[history_slot(cycle)] = 1'b0;
       if (core_in_reset) begin
         closed_checks();
       end else if (core_judge) begin
@@ -1553,8 +1567,10 @@ module rpb_tb;
     end
     for (int k = 0; k < EVENTS; k++)
       exp_cnt[k] = 0;
-    for (int i = 0; i < 1024; i++)
+    for (int i = 0; i < 1024; i++) begin
       landed_history[i] = 0;
+      first_history[i] = 1'b0;
+    end
 
     $display("run %s, seed %0d, clk_core %0.3f ns, clk_fab %0.4f ns from %0.3f ns",
              test_name, seed, period_ns, fab_period_ns, fab_phase_ns);

@@ -198,6 +198,30 @@
   // ------------------------------------------------------------------
   // Arrival order
 
+  // One packet at a time into an idle drain. Every other active read that still waits for
+  // data may add a cycle, because the landed refresh serves the active reads in turn.
+  task automatic send_timed(input int r, input int waiting);
+    int bound;
+    bound = DRAIN_LATENCY + 8 + waiting;
+    for (int p = 0; p < rd_pkts[r]; p++) begin
+      int waited;
+      send(r, p);
+      waited = 0;
+      while (pk_drain[r][p] < 0 && waited <= 20 + bound) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (pk_drain[r][p] < 0 || pk_drain[r][p] - pk_sent[r][p] > bound) begin
+        fail($sformatf("read %0d packet %0d drained %0d cycles after its last beat, with %0d older reads waiting (bound %0d)",
+                       r, p, (pk_drain[r][p] < 0) ? waited : pk_drain[r][p] - pk_sent[r][p], waiting, bound));
+        return;
+      end
+      while (rd_next_beat[r] < p * beats_per_packet(rd_pmtu[r]) + expected_beats(r, p))
+        @(posedge clk_core);
+      wait_cycles(4);
+    end
+  endtask
+
   task automatic test_order();
     int a;
     int b;
@@ -260,7 +284,8 @@
     end
     settle();
 
-    // the fourth oldest undrained read is active, so it drains while the three before it wait
+    // The fourth oldest undrained read is active, so it drains while the three before it wait.
+    // Then each older read gets its packets, newest first, while the reads before it still wait.
     group.delete();
     for (int i = 0; i < 4; i++) begin
       int r;
@@ -269,10 +294,8 @@
     end
     foreach (group[i])
       wait_state(group[i], ST_LIVE, 2000);
-    send_all(group[3]);
-    wait_state(group[3], ST_DRAINED, 300);
-    for (int i = 0; i < 3; i++)
-      send_all(group[i]);
+    for (int i = 3; i >= 0; i--)
+      send_timed(group[i], i);
 
     // mixed traffic with reordering across reads and within them
     auto_qp_lo = 0;
@@ -631,6 +654,34 @@
     reg_write(A_CTRL, 32'h1);
     wait_state(b, ST_LIVE, 500);
     send_all(b);
+
+    // A late copy of a retired read's only packet in each cycle around the publish of the next
+    // read in the same QP slot. Whether its lookup reads the old row or the new one, the copy
+    // is out of window. Every other step adds a second late copy right behind the first, so that
+    // two first beats in a row hold the publish off the QP context.
+    begin
+      int old;
+      publish_read(89, 64, 0, old);
+      send_all(old);
+      for (int k = 0; k < 24; k++) begin
+        int next;
+        wait_retired(old);
+        while (qp_out[89] > 0)
+          @(posedge clk_core);
+        read_now(89, 64, 0, next);
+        wait_state(next, ST_SENT, 500);
+        wait_cycles(k);
+        send_raw(89, rd_psn[old], int'(OP_READ_ONLY), 1);
+        if (k % 2 == 1)
+          send_raw(89, rd_psn[old] - 1, int'(OP_READ_ONLY), 1);
+        wait_state(next, ST_LIVE, 500);
+        if (k == 0)
+          $display("publish of QP 89 reported %0d cycles after its descriptor", rd_pub_cycle[next] - rd_desc_cycle[next]);
+        send_all(next);
+        old = next;
+      end
+      wait_retired(old);
+    end
 
     // PSN wrap across 2^24
     qp_next_psn[94] = 'hFFFFE0;
@@ -1165,7 +1216,7 @@
       base = land_count - int'(exp_cnt[EV_BEAT_LANDED]);
       for (int i = 0; i < 10; i++) begin
         start = cycle;
-        lowest = landed_history[10'(start - COUNT_LAG)] - base;
+        lowest = landed_history[history_slot(start - COUNT_LAG)] - base;
         drained_before = int'(exp_cnt[EV_BEAT_DRAINED]);
         reg_read(A_COUNTER + 12'(4 * EV_BEAT_LANDED), data);
         if (int'(data) < lowest || int'(data) > land_count - base)
@@ -1183,9 +1234,9 @@
 
       reg_write(A_CNT_CLEAR, 32'h1 << EV_BEAT_LANDED);
       reg_read(A_COUNTER + 12'(4 * EV_BEAT_LANDED), data);
-      if (int'(data) > land_count - landed_history[10'(start - COUNT_LAG)] + 1)
+      if (int'(data) > land_count - landed_history[history_slot(start - COUNT_LAG)] + 1)
         fail($sformatf("BEATS_LANDED read %0d after a clear, more than the %0d beats since", data,
-                       land_count - landed_history[10'(start - COUNT_LAG)]));
+                       land_count - landed_history[history_slot(start - COUNT_LAG)]));
     end
     auto_on = 1'b0;
     settle();
