@@ -1,9 +1,11 @@
 # Options of laypnr's own for the flow's stages
 
-# The tree builder trades skew for slack unless it is bounded
+# The tree builder trades skew for slack unless it is bounded. Its leaves aim
+# at a slew that it takes from the libraries unless one is given, and that aim,
+# not the cluster size, bounds how many registers a leaf drives (LPN-0154).
 proc tool_cts_options {} {
-  global cts_max_skew
-  return [list -max_skew $cts_max_skew]
+  global cts_max_skew cts_max_slew
+  return [list -max_skew $cts_max_skew -max_slew $cts_max_slew]
 }
 
 # Stacks with minimum-width cuts and pads on the given layers. Full arrays
