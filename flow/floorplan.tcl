@@ -29,6 +29,7 @@ source $flow_dir/tracks.tcl
 source $out/pins.tcl
 source $flow_dir/macros.tcl
 source $flow_dir/notch.tcl
+source $flow_dir/mouths.tcl
 
 # Taps, with rows cut around the macros' halos
 tapcell -distance $kit_tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \

@@ -20,7 +20,7 @@ ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 
 FLOORPLAN_STAMP := $(call stamp_of,$(FLOORPLAN_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/floorplan.py \
-  flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/notch.tcl flow/taps.tcl flow/pdn.tcl \
+  flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/notch.tcl flow/mouths.tcl flow/taps.tcl flow/pdn.tcl \
   flow/scan_swap.tcl $(PNR_HOOKS),$(FLOW_NETLIST_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS) die=$(FLOW_DIE))
 PLACE_STAMP := $(call stamp_of,$(PLACE_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/place.tcl flow/padding.tcl \
   flow/scan_stitch.tcl flow/case_tree.tcl flow/report.tcl flow/ir.tcl flow/repair.tcl $(PNR_HOOKS),$(FLOORPLAN_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))

@@ -5,6 +5,16 @@
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
+# Slew aim at the register clock pins. Left to the libraries' pace the leaves
+# aimed at 37.5 ps at SS and drove 23 registers on average (992 leaves for
+# 22,583 sinks on t2); a larger cluster size changed nothing, since the aim
+# bound the leaves. At 75 ps (an aim of 60 ps at the pins, under a quarter of
+# the 320 ps limit at SS) t3 had 809 leaves and a tree latency of 271 to 293 ps
+# against t2's 294 to 310, and 312.9 ps of routed insertion against 343.5. On
+# t4's placement the same aim gave 298 to 320 ps and 347.4 ps, so it does not
+# hold the insertion on every placement (runs/closure_trials.rst).
+set cts_max_slew 75
+
 # The tree aims at 50 ps of skew, leaving 30 ps of the 80 ps limit for routing
 set cts_max_skew 50
 

@@ -52,6 +52,12 @@ set macro_spine_offset 40.0
 set macro_spine_channel 10.0
 set macro_spine_gap 3.0
 set macro_elbow_left 15.0
+# Gaps between facing macros narrower than this hold no rows, and a soft
+# placement blockage this deep keeps cells off each of their open ends. Half
+# the bank channel, so that the two ends facing each other across a channel
+# cover it from side to side.
+set macro_mouth_gap 5.0
+set macro_mouth_reach 8.0
 
 # The macros hold 40 of the 48 points, so 2 points either way is a quarter of
 # the logic area: room for the hold buffers still to come after placement and
