@@ -98,14 +98,18 @@ estimate_parasitics -global_routing
 source $flow_dir/report.tcl
 file rename -force $out/timing.txt $out/timing_grt.txt
 
+# The router writes the report only where some gcell is congested, and the
+# stage's folder starts empty, so a missing report means none was
 set congested 0
-set report [open $out/congestion.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "*violation type*" $line]} {
-    incr congested
+if {[file exists $out/congestion.rpt]} {
+  set report [open $out/congestion.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "*violation type*" $line]} {
+      incr congested
+    }
   }
+  close $report
 }
-close $report
 puts "global route: $congested congested gcells"
 
 # Antennas: the kit's LEF has no antenna rules, so this only confirms it
