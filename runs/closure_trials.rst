@@ -1,0 +1,181 @@
+Closure trials: overflow before the tree and insertion delay
+============================================================
+
+These trials took the frozen netlist (71,021 cells) through the flow on the
+frozen outline to decide two classes of the closure: the global route before
+the clock tree that ``make grt`` fails on, and the insertion delay's margin to
+its 350 ps limit at SS. Each trial ran the flow at 8 threads, as every run
+does, so that the closing run repeats the chosen one exactly (it did: its
+placement and routed timing reports are byte for byte those of t3). Insertion
+is the latest clock arrival at SS in func over every register clock pin and
+every SRAM clock pin, read on the routed DEF and SPEF with OpenROAD, as the
+project's clock check reads it. Trial t2 of the scan-tree work
+(``runs/case_trees.rst``) is the baseline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against the one before
+     - ``make grt`` (gcells)
+     - Route stage (gcells)
+     - Tree latency at CTS (ps)
+     - Insertion, routed (ps)
+     - Sign-off setup / hold (ps)
+   * - t2
+     - baseline (flow of commit c35b604)
+     - 6
+     - 6
+     - 294.1 to 309.9
+     - 343.5 (SRAM), 331.3 (register)
+     - +17.8 / +12.0
+   * - t3
+     - slew aim 75 ps at the register clock pins; soft blockages at the mouths of gaps under 5 um
+     - 7
+     - 14
+     - 271.3 to 292.7
+     - 312.9 (SRAM), 312.1 (register)
+     - +53.9 / +6.5
+   * - t4
+     - t3, with the lower leg's middle gap 8.24 um in place of 4.13 um
+     - 1
+     - 2
+     - 298.5 to 319.9
+     - 347.4 (SRAM), 346.9 (register)
+     - +57.6 / -0.02 (fail)
+   * - t5
+     - t4, with no BUFx4 in the tree's cells (tree stage only)
+     - as t4
+     - not routed
+     - 298.4 to 321.5
+     - not routed
+     - not run
+   * - t6
+     - t4, with the spine's gaps 6 um in place of 3 um
+     - 1
+     - 0
+     - 287.8 to 312.1
+     - 340.1 (SRAM), 331.2 (register)
+     - +57.0 / +1.3
+   * - t7
+     - t6's placement, SRAM chains aimed no later than the latest register (tree stage on)
+     - as t6
+     - 0
+     - 287.8 to 312.1
+     - 337.7 (register)
+     - not run
+
+The flow took t3's settings: it met the insertion margin with 37 ps and
+passed sign-off's slack and electrical checks with the widest hold margin. Its
+placement still fails ``make grt``. The closing run repeats it
+(``runs/signoff_closure.rst``).
+
+Overflow before the tree
+------------------------
+
+On t2 (and route_release) the six congested gcells sat at two places: four at
+the lower end of bank 0's pin channel, x 321 to 338 um, where it crosses the
+4.13 um gap between the lower leg's two bank rows, and two at x 222 um,
+y 197 to 200 um, the upper left corner of the QP context's upper macro under
+the spine's segment map.
+
+t3 put a soft placement blockage at each open end of every gap narrower than
+5 um between facing macros (``flow/mouths.tcl``), 8 um deep. That cleared the
+spine corner before the tree. At the lower leg it did not help: with the cells
+kept out of the crossing, those of the channel packed in below it (629 cell
+centres in the 14 um of channel below the box, against 214 on t1), and the
+overflow moved down the channel to the box's lower edge, 7 gcells at x 325 to
+336 um, y 82.6 to 84.9 um, vertical, 19 on 18 tracks:
+
+.. image:: closure_t3_grt.png
+   :width: 360
+
+The crossing is a routing bottleneck of the fold, not of cell density: the
+near column's channel carries bank 2's pins and the lower leg's folded read
+data up past bank 0, and the 4.13 um gap carries what crosses the leg. t4
+widened the gap to 8.24 um (lower gaps 0.10, 0.30 and 0.60 of the free height,
+in place of 0.25, 0.15 and 0.60; the upper row and the outline stay), and the
+crossing cleared. One gcell was left at the spine corner, horizontal, 31 on 31
+tracks, with ``rsp_tuser[5]`` among its nets: the 3 um gap between the QP
+context's upper macro and the segment map lies at the height of the lowest
+pins on the notch's left edge, and their nets run west through it. t6 widened
+the spine's gaps to 6 um and cleared that too, and its route stage found no
+congested gcell at all (which exposed a fault of the route stage, fixed in
+commit d816091: it stopped on the missing report). ``make grt`` on t6 still
+found one gcell, on M2 near the bottom edge at x 154.5, y 18.8 um, in the hub
+(6 on 18 tracks in all, one over on M2 alone):
+
+.. image:: closure_t6_grt.png
+   :width: 360
+
+t4 and t6 were not taken for the flow, because their clock trees came out
+late (below), and t4 failed hold in sign-off. So ``make grt`` still exits 1 on
+the chosen flow, with 7 gcells; detailed routing after the tree finishes with
+0 violations. The next step is t6's floorplan (8.24 um middle gap, 6 um spine
+gaps, no crossing blockages) with a clock tree whose insertion does not depend
+on the placement, and a look at the M2 gcell in the hub.
+
+Insertion delay
+---------------
+
+The tree builder's leaves aimed at the libraries' pace, 37.5 ps at the
+register pins at SS, and that aim, not the cluster size, bounded the leaves:
+on t2, 992 leaves for 22,583 sinks, 23 registers each on average (LPN-0154).
+This is why a larger cluster size changed nothing in the last session. With
+the aim at 75 ps (under a quarter of the 320 ps limit at SS; the
+specification sets no clock-path slew limit) t3 had 809 leaves and the tree's
+latency fell by 17 to 23 ps before routing; routed, insertion fell from 343.5
+to 312.9 ps, skew with the SRAMs was 51 ps.
+
+Where the delay goes on t3, for the latest register (``g_read[2].landed[59]``,
+a read's landed-data row behind its clock gate), rising edge at SS, read on
+the closing run's layout, which is t3's:
+
+.. code-block:: text
+
+   stage                                   delay   arrival (ps)
+   clk_core port                             5.6      5.6
+   root BUFx16f at the pin                  21.2     26.8   wire to x 101 um, over bank 7
+   trunk, three BUFx12f and a BUFx4        145.4    172.2   33 to 43 ps a level, wire included
+   leaf BUFx6f, 16 loads                    37.4    209.7
+   clock gate ICGx2                         33.7    243.4
+   gate's tree, BUFx16f and a BUFx4 leaf    68.8    312.1   BUFx4 into 16 flops, 40.5
+
+The SRAMs hang on the tree by chains aimed 20 ps after the registers' mean
+arrival (t3: 292.8 ps at the tree stage); bank 4's upper macro came out at
+312.9 ps through nine BUFx8 from the trunk's first level, 24 to 34 ps each.
+
+The same settings did not hold on the other placements. On t4 the latest
+register (``g_read[32].claimed[52]``) was 346.9 ps. On its falling edge, the
+only one read there, the trunk's third and fourth levels drove 69.6 and
+43.8 fF at 59.5 ps of slew (47.6 and 75.8 ps), where t3's drove 29 and 36 fF
+at 35 and 43 ps, and the gate's tree again took two levels with a BUFx4 leaf
+(50.7 ps). The 75 ps aim lets the builder run the inner nets at slow edges
+too, and on this placement it did. t5 took BUFx4 out of the tree's cells: the
+latency stayed at 298 to 322 ps, so the small leaf is not the cause. On t6
+the SRAMs were the latest sinks (340.1 ps, against 331.2 for the registers),
+because their chains aim after the mean; t7 capped that aim at the latest
+register's arrival (327.5 ps in place of 334.2), and the registers then came
+out at 337.7 ps after the tree was evened out again, a gain of 2.4 ps. The
+cap was not kept.
+
+So the margin of 37 ps on the chosen flow is a property of its placement as
+much as of the settings: on the two other placements the same settings left
+2.6 ps (t4) and 9.9 ps (t6). What the next step would cost: the clock gates'
+own trees (the gate and two buffer levels, about 100 ps from the gate's input
+on t3) are the one part that every latest sink shares; a gate that drives its
+flops through one level would save about 30 ps. A trunk built by script
+(placed buffers to a few taps, the builder below them) would take the
+placement's share out of the trunk. Neither was tried.
+
+Hold on t4 and t6
+-----------------
+
+t4 failed hold in sign-off by 0.02 ps at FF in both modes, ``scan_in[6]`` into
+the first flop of its chain, and t6 passed it by 1.3 ps on ``scan_in[5]``. The
+port's budget is taken at the clock pin of the register at the mean arrival,
+so a capture flop late in the tree loses hold against the port: on t6 the
+reference pin arrived at 185.3 ps at FF and the capture flop at 213.5 ps. The
+route stage's hold report on t6 put its worst clk_core ends at 11.0 to
+13.9 ps, all above the flow's 10 ps margin, so on this port path sign-off's
+timer read at least 9.7 ps less than the flow's.
