@@ -3,7 +3,7 @@ Molecule-RPB integration notes
 
 Molecule-RPB is delivered as one hard block, ``rpb_top``, an L-shaped ASAP7 macro whose upper-right notch holds the RDMA transport. The chip carries two of them, one per 400GbE port. Each has its own transport in its notch and its own flash back end below its bottom edge. What the block does at its ports is specified in the Molecule-RPB interface, and how it works inside is in the Molecule-RPB specification. These notes give what the chip team needs to place the block, clock it, power it and time it.
 
-The figures below come from run ``route_release`` (the frozen RTL of commit cfdf3f1 on the frozen outline) and its whole sign-off run, recorded in run record signoff_release, unless a row names another run. That run failed on three scan-enable pins over the slew limit at the slow corner, so the block is not signed off yet.
+The figures below come from the closing run (the frozen RTL of commit cfdf3f1 on the frozen outline, flow of commit d816091), recorded in run record signoff_closure, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes.
 
 Outline and notch
 -----------------
@@ -25,8 +25,8 @@ The block's origin is the lower-left corner of its bounding box, which is also t
      - 136,220 um²
    * - core (rows, rails and straps)
      - (1.08, 1.08) to (463.644, 356.40), and rows stop 1.08 um short of the notch
-   * - utilization of the L (route_release)
-     - 48.1%, from 65,576 um² of cells and macros
+   * - utilization of the L (closing run)
+     - 48.4%, from 65,925 um² of cells and macros
 
 The notch is a placement and routing blockage on every layer of the block. The transport fills it, and its own pins face the block's pins on the notch's two inner edges. The outline was frozen at RTL freeze and will not change.
 
@@ -38,7 +38,7 @@ Every fourth track on M6 and M7 is left out of the block's routing, power includ
 - M6 (horizontal): y = 0.208 + 0.256 j um, for j = 0 to 1395 (1,396 tracks, the last at y = 357.328).
 - M7 (vertical): x = 0.208 + 0.256 j um, for j = 0 to 1814 (1,815 tracks, the last at x = 464.592).
 
-The rules report of route_release finds no block shape on or within spacing of any of them.
+The rules report of the closing run finds no block shape on or within spacing of any of them.
 
 For the chip's wires to run on these tracks, they must fall on the chip's own M6 and M7 tracks, which the kit also starts 0.016 um from the chip's origin. The block's signal pins must also fall on the chip's M4 tracks (offset 0.012 um, pitch 0.048 um) and M5 tracks (the same), so that the chip's router reaches them. With the block placed at (X, Y) and the chip reserving phase 3 of its own grid as we do, the conditions work out as follows.
 
@@ -122,7 +122,7 @@ Clocks
 
 Every crossing between the two clocks goes through a two-flop synchronizer inside the block, and the block's constraints bound each one at 1.0 ns. The chip should treat the two clocks as asynchronous. In scan shift the tester drives both ports with the same 100 MHz clock.
 
-The port budgets below count from the mean clock arrival at the block's registers, as its constraints do. The chip's tree should therefore reach the block's clock pins that much earlier than it reaches the registers of the transport and the back end, so that the registers on both sides of each port see the same edge. The table gives the figures for that balancing, from route_release. The mean arrival is sign-off's measure, taken over the registers only, midway between early and late. The latest pin and the spread come from our own clock check, which also counts the SRAMs' clock pins, so they bound the block's own skew.
+The port budgets below count from the mean clock arrival at the block's registers, as its constraints do. The chip's tree should therefore reach the block's clock pins that much earlier than it reaches the registers of the transport and the back end, so that the registers on both sides of each port see the same edge. The table gives the figures for that balancing, from the closing run. The mean arrival is sign-off's measure, taken over the registers only, midway between early and late. The latest pin and the spread come from our own clock check, which also counts the SRAMs' clock pins, so they bound the block's own skew.
 
 .. list-table::
    :header-rows: 1
@@ -134,34 +134,34 @@ The port budgets below count from the mean clock arrival at the block's register
      - Spread over all clock pins (ps)
    * - ``clk_core``
      - SS, 0.63 V, 100 C
-     - 300.0
-     - 346.2
-     - 56.8
+     - 271.8
+     - 312.9
+     - 51.0
    * - ``clk_core``
      - TT, 0.70 V
-     - 234.4
-     - 271.1
-     - 50.7
+     - 213.7
+     - 242.0
+     - 36.0
    * - ``clk_core``
      - FF, 0.77 V, 0 C
-     - 200.3
-     - 233.2
-     - 49.7
+     - 184.2
+     - 209.9
+     - 33.3
    * - ``clk_fab``
      - SS
-     - 58.9
-     - 64.8
-     - 4.0
+     - 60.3
+     - 65.4
+     - 5.7
    * - ``clk_fab``
      - TT
-     - 43.9
-     - 48.5
-     - 3.0
+     - 45.1
+     - 48.9
+     - 4.4
    * - ``clk_fab``
      - FF
-     - 36.3
+     - 37.5
      - 40.6
-     - 3.5
+     - 3.8
 
 The ``clk_core`` tree serves 22,605 clock pins (registers and the 22 SRAMs), and the ``clk_fab`` tree 71. Both trees route their trunks on M6 and M7, on the block's own tracks. The figures are the routed block's, and the chip should balance to these rather than to an abstract taken before routing.
 
@@ -272,14 +272,14 @@ The 135 straps from x = 2.128 to 276.560 run the full height, from y = 1.04 to 3
 
 Each strap is centred on the middle open M7 track of its group of four (x ≡ 0.080 mod 0.256 in block coordinates), so on the R0 placement grid above the straps of both slices have the same phase on the chip's grid. The block has no M8 straps. Its M8 holds only the pads of the via stacks that join the M1 and M2 rails and the SRAMs' M4 supply pins to the straps, so the chip routes no M8 over the block.
 
-The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.39% (9.76 mV at the typical 0.70 V) on the worst rail, at 277.3 mW on the sustained workload, of which 226.2 mW are the SRAMs (route_release). That leaves the chip 1.10%, or 7.7 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
+The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.39% (9.76 mV at the typical 0.70 V) on the worst rail, at 277.8 mW on the sustained workload, of which 226.3 mW are the SRAMs (closing run). That leaves the chip 1.11%, or 7.7 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
 
 That drop matters. The block draws about 396 mA a rail, about 3.5 mA a strap. By the kit's extraction value for M9 (8.9 ohm a micron at 40 nm width), an 0.8 um strap has about 0.45 ohm a micron, so a full-height strap fed only at its two ends would drop about 3.5 mA x 0.45 x 355 / 8 = 69 mV at its middle. Fed every s um along its length it drops about 9.9 uA/um x 0.45 ohm/um x s² / 8, which is 0.2 mV at s = 20 um and 1.4 mV at s = 50 um. The chip should therefore feed every strap along its length from above M9, for example with straps or bumps on the Pad layer crossing the block's straps every few tens of microns.
 
 Scan
 ----
 
-The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement. In route_release nine chains hold 1,888 flops and three hold 1,887. The kit's scan flop has only an inverted output, so a chain of even length passes data through true and one of odd length inverts it, and our shift check passes every chain end to end on that netlist. Chain 0 starts with the 71 ``clk_fab`` flops and passes to the core flops through a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage.
+The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement. In the closing run nine chains hold 1,888 flops and three hold 1,887. The kit's scan flop has only an inverted output, so a chain of even length passes data through true and one of odd length inverts it, and our shift check passes every chain end to end on that netlist. Chain 0 starts with the 71 ``clk_fab`` flops and passes to the core flops through a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage.
 
 In scan shift the tester drives both clock ports with the same 100 MHz clock and holds ``scan_en`` and ``scan_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. The chip must hold both at 0 in functional operation. Patterns must be generated from the stitched netlist ``rpb_top.v``, since the chain order comes from placement.
 
@@ -324,7 +324,7 @@ Make builds every view from a clean checkout and the installed tools into ``buil
 The views leave some things out, and the chip's analysis must allow for them:
 
 - The Liberty models are estimates where a path meets an SRAM, because the ASAP7 fakerams have one typical timing view, which the block uses at every corner with a 10% derate.
-- The kit has one set of extraction rules, so the three SPEF files carry the same parasitics (309.5 pF of wire capacitance at each corner in route_release).
+- The kit has one set of extraction rules, so the three SPEF files carry the same parasitics (316.8 pF of wire capacitance at each corner in the closing run).
 - Nothing models signal integrity. Coupling between the chip's wires on the reserved tracks and the block's wires on the tracks beside them was not analysed.
 - There is no power model. The block's power is the sign-off figure above, on the sustained workload.
 - The kit has no antenna rules, so the views carry no antenna data.

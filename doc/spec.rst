@@ -289,7 +289,7 @@ The macros' read data is unknown in any cycle after the enable was low, so every
 Floorplan
 ---------
 
-The outline is an L. Its bounding box is 1.3 wide to 1 high, and the RDMA transport fills the upper-right notch, 40% of the width by 45% of the height. The notch is a hard placement and routing blockage of our die.
+The outline is an L. Its bounding box is 1.3 wide to 1 high, and the RDMA transport fills the upper-right notch, 40% of the width by 45% of the height. The notch is a hard placement and routing blockage of our die. Where two macros face each other across a gap too narrow for rows (under 5 um), a soft placement blockage 8 um deep keeps global placement's cells off each open end of the gap, which cleared the congested gcells at the spine's QP context corner before the tree. It did not clear those where bank 0's pin channel crosses the 4.1 um gap between the lower leg's bank rows: that crossing is a routing bottleneck of the fold, and only a wider gap cleared it in the trials.
 
 The data flow runs from the notch to the bottom edge. Placement and match logic sit at the notch's inner corner, by the ``rsp_`` and ``desc_`` pins, with the segment maps, QP context and read contexts around them. The drain hub (bank read mux, hub register, output FIFO) sits below the corner on the bottom edge, by the ``drn_`` and ``ack_`` pins. The eight banks ring this spine. A bank is a mirrored pair of 256x256 macros whose pin edges face a common channel. Banks 0 to 3 fill the lower leg under the notch as a 2 x 2 block, banks 4 to 6 stand in a row along the upper-left leg, and bank 7 sits in the elbow. The AHB-Lite slave, the clock and reset pins and the scan ports are on the left edge.
 
@@ -511,6 +511,8 @@ Clock tree
 The core tree serves about 20,000 to 22,500 register sinks and the 22 macros, and at the slow corner it must keep skew within 80 ps and insertion delay within 350 ps. The farthest sinks, at the outer end of the lower leg, are about 450 um from the clock pin on the left edge. A tree of this size needs about five buffer levels above the clock gates, and at 350 ps that leaves about 50 ps a level including the trunk wire, which is why the trunk uses LVT or SLVT buffers. They count toward the 35% SLVT share. The trunk routes on M6 and M7 under the manufacturability rule, and the macros hang on the register tree rather than on a separate tree, so their clock arrives with the registers they talk to. The fabric tree serves only the slave and its half of the handshake by the left edge.
 
 Clock gates (ICGx1, test enable on ``scan_en``) sit on the delay line, the hub and FIFO registers, the bitmap rows and the counters.
+
+The tree's leaves aim at a slew of 75 ps at the register clock pins at SS, under a quarter of the 320 ps limit; sign-off judges the slew at the register clock pins at TT against 60 ps, and the closing run reads 53.6 ps there. At the libraries' own pace of 37.5 ps that aim, not the cluster size, bounded how many registers a leaf drove (23 on average), and the tree needed a level more. The SRAMs hang on the register tree by buffer chains aimed 20 ps after the registers' mean arrival, since their long chains route faster than the placement estimate prices them. On the closing run (runs/signoff_closure.rst) the latest sink arrives at 312.9 ps at SS. The margin depends on the placement as well: the same settings left 2.6 and 9.9 ps on two other placements of the trials (runs/closure_trials.rst), where the builder ran the trunk's inner nets at slow edges. The part that every latest sink shares is a clock gate with a tree of two levels below it, about 100 ps.
 
 Scan
 ~~~~

@@ -75,7 +75,7 @@ Hand-off constraints
 
 The hand-off SDC of each mode creates the two clocks on their ports with the block's periods and uncertainties, holds ``scan_en`` and ``scan_mode`` by case analysis, sets the block's derates and 8 fF on every output, and gives every port its budget (Molecule-RPB integration notes, Port budgets). The clocks are asynchronous in ``func``, and the resets are false paths there.
 
-In the block's own sign-off a budget counts from the clock edge at one register near the mean clock arrival, not from the edge at the clock port. The hand-off SDC therefore launches inputs and captures outputs on a virtual clock (``clk_core_registers``, ``clk_fab_registers``) whose source latency is that register's early and late arrival. The figures of the reference layout are:
+In the block's own sign-off a budget counts from the clock edge at one register near the mean clock arrival, not from the edge at the clock port. The hand-off SDC therefore launches inputs and captures outputs on a virtual clock (``clk_core_registers``, ``clk_fab_registers``) whose source latency is that register's early and late arrival. The figures of the closing run's layout are:
 
 .. list-table::
    :header-rows: 1
@@ -84,16 +84,16 @@ In the block's own sign-off a budget counts from the clock edge at one register 
      - clk_core, early and late
      - clk_fab, early and late
    * - SS
-     - 267.0 / 311.5 ps
-     - 38.6 / 45.6 ps
+     - 240.6 / 281.0 ps
+     - 38.4 / 45.6 ps
    * - TT
-     - 209.2 / 244.6 ps
-     - 30.8 / 36.4 ps
+     - 189.4 / 221.8 ps
+     - 30.9 / 36.4 ps
    * - FF
-     - 180.6 / 207.5 ps
-     - 26.9 / 31.5 ps
+     - 163.6 / 191.1 ps
+     - 27.2 / 31.8 ps
 
-Set ``rpb_corner`` to the corner before reading the file (SS by default). Timed with the SS model and ``rpb_top_func.sdc``, every input's setup and hold slack equals the routed block's own to within 0.5 ps. Outputs come out 3 to 30 ps tighter (24 ps at most of them), because the block's own timing gives back the pessimism of the clock path that each launching register shares with the reference register, and a virtual clock shares nothing.
+Set ``rpb_corner`` to the corner before reading the file (SS by default). Timed with the SS model and ``rpb_top_func.sdc`` on route_release's views, every input's setup and hold slack equals the routed block's own to within 0.5 ps. Outputs come out 3 to 30 ps tighter (24 ps at most of them), because the block's own timing gives back the pessimism of the clock path that each launching register shares with the reference register, and a virtual clock shares nothing.
 
 Integration replaces the following before it times the chip:
 
@@ -111,7 +111,7 @@ The model check
 
 The figures of the model must equal the block's within **3 ps**. A port that is missing from either side, a corner whose files are missing, or a session that did not finish fails the check. Paths that end on a ``set_max_delay`` or cross between the two clocks are printed as ``INFO`` and not judged, for the reason given above. The check also prints each clock pin's capacitance and the model's insertion delay at zero input slew, beside the earliest and latest clock arrival at the block's registers.
 
-Results on the reference layout (the routed database of run route_release), 1,438 ports, 1,334 input figures and 1,354 output figures for each side:
+Results on the closing run's routed database (runs/signoff_closure.rst), 1,438 ports, 1,334 input figures and 1,354 output figures for each side:
 
 .. list-table::
    :header-rows: 1
@@ -125,37 +125,37 @@ Results on the reference layout (the routed database of run route_release), 1,43
      - clk_fab pin, model insertion
      - Verdict
    * - SS
-     - -0.46 ps
-     - -0.01 ps
-     - +1.02 ps
-     - -0.56 ps
-     - 2.79 fF, 259.1 to 319.3 ps
-     - 5.84 fF, 38.1 to 44.0 ps
+     - -0.47 ps
+     - +0.01 ps
+     - +1.11 ps
+     - -0.54 ps
+     - 2.49 fF, 232.6 to 288.5 ps
+     - 5.83 fF, 37.1 to 44.6 ps
      - PASS
    * - TT
-     - -0.42 ps
-     - -0.01 ps
-     - +0.51 ps
+     - -0.43 ps
+     - +0.01 ps
+     - +0.55 ps
      - -0.36 ps
-     - 2.99 fF, 199.0 to 251.8 ps
-     - 6.04 fF, 30.9 to 35.5 ps
+     - 2.69 fF, 184.5 to 224.4 ps
+     - 6.02 fF, 30.0 to 35.8 ps
      - PASS
    * - FF
-     - -0.40 ps
-     - +0.01 ps
-     - +0.51 ps
-     - -0.31 ps
-     - 3.29 fF, 166.4 to 217.3 ps
-     - 6.33 fF, 26.7 to 31.2 ps
+     - -0.39 ps
+     - -0.01 ps
+     - +0.47 ps
+     - -0.30 ps
+     - 2.98 fF, 157.4 to 195.4 ps
+     - 6.32 fF, 26.3 to 31.1 ps
      - PASS
 
-Each difference is the worst of its column, model minus block. The block's registers see clk_core between 246.1 and 335.3 ps at SS, against the model's 259.1 to 319.3 ps at its clock pin.
+Each difference is the worst of its column, model minus block. The block's registers see clk_core between 220.9 and 302.9 ps at SS, against the model's 232.6 to 288.5 ps at its clock pin.
 
 ``make check-model-case`` runs the check on ``tests/cases/checks/model_bad.v``, a block of four flops, with a model whose ``data_in`` setup arc was moved 20 ps late by hand. The check must report ``FAIL SS input setup data_in rise`` (it reads 20.0 ps) and ``MODEL FAIL``, and it must also fail when the FF model is missing. The case needs no routed database.
 
 What the check leaves out
 -------------------------
 
-The check compares the model with the timer that wrote it, on the same extraction, so it shows that the model was written at the right corner, from the right SDC and without driving cells, and that it holds every port. It does not show that a different timer would agree. Timed once by OpenSTA at SS instead, the routed block differed from the model by more than 3 ps at 30 of its 5,376 port figures, all with the model the tighter, by up to 19.8 ps on hold (``ahb_haddr``) and 13.2 ps on setup (``rsp_tuser``). The two timers take different delays for some complex cells, an AO332x1 with two inputs on one net among them. That run is not part of make.
+The check compares the model with the timer that wrote it, on the same extraction, so it shows that the model was written at the right corner, from the right SDC and without driving cells, and that it holds every port. It does not show that a different timer would agree. Timed once by OpenSTA at SS instead, route_release's routed block differed from the model by more than 3 ps at 30 of its 5,376 port figures, all with the model the tighter, by up to 19.8 ps on hold (``ahb_haddr``) and 13.2 ps on setup (``rsp_tuser``). The two timers take different delays for some complex cells, an AO332x1 with two inputs on one net among them. That run is not part of make.
 
 The check judges no arc through an SRAM against a real memory, no path that the model cannot hold (resets and crossings), and no mode but ``func``. Slew and capacitance limits in the model are not compared.

@@ -295,3 +295,25 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 6 (t1)
      - 0 router violations
      - 65,166 (t1)
+   * - closure trials t4 / t6
+     - 71,021 cells, frozen RTL and outline
+     - GDS, sign-off electrical and slack only (runs/closure_trials.rst)
+     - +52 (t4, all groups) / +66 and +416 (t6)
+     - 0
+     - +52 / +66
+     - +103 (t6, before the tree)
+     - -0.02 (t4, fails) / +1.3 (t6), sign-off, FF
+     - 1 / 1 before the tree, 2 / 0 after
+     - 0 router violations
+     - 65,951 (t6)
+   * - closure (trial t3 repeated)
+     - 71,021 cells, frozen RTL and outline
+     - GDS and a whole sign-off run, SIGNOFF PASS (runs/signoff_closure.rst)
+     - +103 / +384
+     - 0
+     - +103
+     - +86 (before the tree)
+     - slow +29.7, fast +6.5 (sign-off, both modes)
+     - 7 before the tree, 14 after
+     - 0, and 0 in sign-off's DRC
+     - 65,925
