@@ -157,3 +157,21 @@ By class
      budget of half the 2 ns period.
 
 Shift mode at SS has +4.82 ns of setup; its hold is that of func.
+
+Release run
+-----------
+
+``signoff run signoff/rpb.toml --release -j 8`` ran on the same build, in the
+same checkout moved to commit ee7cfe4 (the run's record and
+``runs/signoff.csv`` added; no stamped flow file changed, and make found
+nothing to redo). It took 53 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 3197 s
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS rpb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is release 1.0.
