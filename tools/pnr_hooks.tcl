@@ -48,3 +48,19 @@ proc tool_time_extracted {rules} {
 proc tool_check_routes {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# Builds a trial clock tree with the given options, measures it with the given
+# command on the placement estimate, and takes the tree back, wires and all
+proc tool_tree_trial {options measure} {
+  begin_trial
+  set failed [catch {
+    clock_tree_synthesis {*}$options
+    estimate_parasitics -placement
+    set result [uplevel #0 $measure]
+  } message]
+  end_trial -undo
+  if {$failed} {
+    error "tree trial: $message"
+  }
+  return $result
+}
