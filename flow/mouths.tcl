@@ -12,7 +12,10 @@
 # the upper left corner of the QP context's upper macro before the tree, but
 # not those at the lower end of bank 0's pin channel: with the cells kept out
 # of the crossing, the channel's cells packed in below it, and the overflow
-# moved down the channel to the blockage's edge.
+# moved down the channel to the blockage's edge. The floorplan has since
+# widened the lower leg's middle gap to 8.24 um and the spine's gaps to 6 um,
+# past the limit, which cleared both places (trials t4, t6 and t9); the two
+# upper-left gaps of 4 um keep their blockages.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

@@ -46,11 +46,19 @@ set macro_halo 2.0
 # the lower leg also folds the leg's read data in its own, so 16 um.
 set macro_bank_channel 16.0
 set macro_edge_margin 0.0
-set macro_lower_gaps {0.25 0.15 0.60}
+# The lower leg's free height goes below, between and above its two bank rows.
+# The middle gap carries every route that crosses the leg; at 0.15 of the free
+# height (4.13 um) the global route overflowed at its mouth in bank 2's pin
+# channel, with or without blockages there, and at 0.30 (8.24 um) it did not
+# (trials t3, t4 and t6 of the closure record).
+set macro_lower_gaps {0.10 0.30 0.60}
 set macro_upper_right_gap 18.0
 set macro_spine_offset 40.0
 set macro_spine_channel 10.0
-set macro_spine_gap 3.0
+# The gaps between the spine's macros lie at the height of the lowest pins on
+# the notch's left edge, whose nets run west through them: at 3 um the one
+# under the segment map overflowed, at 6 um it did not (trial t6).
+set macro_spine_gap 6.0
 set macro_elbow_left 15.0
 # Gaps between facing macros narrower than this hold no rows, and a soft
 # placement blockage this deep keeps cells off each of their open ends. Half
