@@ -22,5 +22,19 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-set_placement_padding -masters $padded -left $rules_padding_sites -right $rules_padding_sites
-puts "padding: [llength $padded] masters get $rules_padding_sites site each side"
+set gates {}
+foreach name $padded {
+  set cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {[get_property $cell is_clock_gate]} {
+    lappend gates $name
+  }
+}
+set others {}
+foreach name $padded {
+  if {$name ni $gates} {
+    lappend others $name
+  }
+}
+set_placement_padding -masters $others -left $rules_padding_sites -right $rules_padding_sites
+set_placement_padding -masters $gates -left $rules_gate_padding_sites -right $rules_gate_padding_sites
+puts "padding: [llength $others] masters get $rules_padding_sites site each side, [llength $gates] clock gates $rules_gate_padding_sites"
