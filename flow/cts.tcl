@@ -48,7 +48,55 @@ foreach inst [$block getInsts] {
 
 # Trunk wires are priced on M6 and M7, where the rules put them
 set_wire_rc -clock -layer M6
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_tool_options
+
+# The tree from each of the candidate settings in turn, where the router can
+# take a tree back; the one whose registers are clocked earliest is built.
+# Lateness is the latest rising arrival at a register clock pin of clk_core
+# at SS, or the registers' mean arrival plus the SRAMs' lag, whichever is
+# later, since the SRAM chains aim at that.
+proc tree_lateness {} {
+  global cts_macro_lag
+  set latest 0.0
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "cts: no clock arrival at [get_full_name $pin]"
+    }
+    set latest [expr {max($latest, $arrival)}]
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: no register clock pin on clk_core"
+  }
+  set mean [expr {$total / $count}]
+  return [list [expr {max($latest, $mean + $cts_macro_lag)}] $latest $mean]
+}
+
+set tree_base [dict merge [dict create -root_buf $cts_root_buffer -buf_list $cts_buffers] $cts_tool_options]
+set tree_chosen [lindex $cts_tree_trials 0]
+if {[info procs tool_tree_trial] ne "" && [llength $cts_tree_trials] > 2} {
+  set trials [open $out/tree_trials.txt w]
+  puts $trials "# Candidate trees at SS on the placement estimate, written by flow/cts.tcl (ps)"
+  puts $trials [format "%-14s %9s %9s %9s  %s" trial lateness latest mean options]
+  set best ""
+  foreach {name options} $cts_tree_trials {
+    set lateness [tool_tree_trial [dict merge $tree_base $options] tree_lateness]
+    lassign $lateness score latest mean
+    puts $trials [format "%-14s %9.1f %9.1f %9.1f  %s" $name $score $latest $mean $options]
+    puts [format "cts: tree %s: lateness %.1f ps (latest %.1f, mean %.1f)" $name $score $latest $mean]
+    if {$best eq "" || $score < [lindex $best 1]} {
+      set best [list $name $score]
+    }
+  }
+  set tree_chosen [lindex $best 0]
+  puts $trials "chosen $tree_chosen"
+  close $trials
+}
+puts "cts: building tree $tree_chosen"
+clock_tree_synthesis {*}[dict merge $tree_base [dict get $cts_tree_trials $tree_chosen]]
 
 # Register leaves of a tree: nets reached from the root through tree
 # buffers alone, gated branches left out, that drive register clock pins

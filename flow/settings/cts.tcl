@@ -15,6 +15,26 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx1
 # hold the insertion on every placement (runs/closure_trials.rst).
 set cts_max_slew 75
 
+# Candidate settings of the tree builder, each a name and options over the
+# ones above. The builder's tree moves with the placement, and so does which
+# setting gives the earliest tree: BUFx16f inner buffers made the latest
+# falling edge 14 ps earlier on t6's placement and the latest rising edge
+# 19 ps later on t3's. The flow builds each candidate, keeps the
+# one with the least lateness (the latest register at SS, or the registers'
+# mean plus the SRAMs' lag if that is later), and builds the first alone where
+# the router can't take a tree back. Lateness before the SRAMs, in ps, on the
+# placement estimate (runs/closure_trials.rst):
+#
+#   placement     plain   inner_x12   leaves_48
+#   t3            321.5       317.3       317.6
+#   t6            336.1       318.2       327.4
+#   t9            331.0       319.0       322.5
+set cts_tree_trials {
+  plain {}
+  inner_x12 {-tree_buf BUFx12f_ASAP7_75t_SL}
+  leaves_48 {-sink_clustering_size 48}
+}
+
 # The tree aims at 50 ps of skew, leaving 30 ps of the 80 ps limit for routing
 set cts_max_skew 50
 
