@@ -196,10 +196,16 @@ if {[info procs tool_time_extracted] ne ""} {
   write_spef $out/repaired.spef
   read_spef $out/repaired.spef
 }
+# The nets that the repair makes, splits or moves get new global routes
+# before the router takes them up: on trial t8 the repair put a buffer on an
+# SRAM write-data net far from that net's old guides, and the router left the
+# buffer's input open.
+global_route -start_incremental
 repair_all_nets $detail_slew_margin
 
 detailed_placement
 check_placement
+global_route -end_incremental
 
 # Fill goes in once the repairs are done, and the router then clears the
 # decaps' M1 of any wire that it meets.
