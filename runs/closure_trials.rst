@@ -65,10 +65,28 @@ project's clock check reads it. Trial t2 of the scan-tree work
      - 337.7 (register)
      - not run
 
-The flow took t3's settings: it met the insertion margin with 37 ps and
-passed sign-off's slack and electrical checks with the widest hold margin. Its
-placement still fails ``make grt``. The closing run repeats it
-(``runs/signoff_closure.rst``).
+   * - t8
+     - t6's floorplan (its placement byte for byte), the tree from three candidate settings (``flow/cts.tcl``)
+     - as t6 (1)
+     - 0
+     - 313.4 latest, 298.2 mean (chosen), against 327.7 and 316.1 plain
+     - 317.8 (register, route stage)
+     - not run; the route stage first stopped on an open net (below)
+   * - t9
+     - t8, with four sites of padding each side of every clock gate
+     - 0
+     - 1
+     - 310.4 latest, 299.0 mean (chosen), against 323.5 and 311.0 plain
+     - 321.8 (register), 321.0 (SRAM)
+     - +74.8 / +7.5
+
+The closing run of commit d816091 took t3's settings: it met the insertion
+margin with 37 ps and passed sign-off's slack and electrical checks with the
+widest hold margin, but its placement still failed ``make grt``
+(``runs/signoff_closure.rst``). The flow now takes t9's: t6's floorplan, the
+padded clock gates, and the tree chosen from three candidates. ``make grt``
+passes on it, and its insertion has 28 ps of margin. The closing run
+``closure_b`` repeats it (``runs/signoff_closure_b.rst``).
 
 Overflow before the tree
 ------------------------
@@ -179,3 +197,90 @@ reference pin arrived at 185.3 ps at FF and the capture flop at 213.5 ps. The
 route stage's hold report on t6 put its worst clk_core ends at 11.0 to
 13.9 ps, all above the flow's 10 ps margin, so on this port path sign-off's
 timer read at least 9.7 ps less than the flow's.
+
+The last gcell before the tree (t9)
+-----------------------------------
+
+The one gcell that t6 left before the tree, at x 154.5, y 18.8 um, is
+horizontal, one track over the adjusted capacity on M2 (the router: "all have
+free tracks"). Its nets are the gated clocks of two of the drain's spare rows
+(``_027447_``, ``_027451_``), a scan-enable leaf and three data nets. The seven
+clock gates of the spare rows (``u_drain.u_output.g_spare[0..6].u_gate``) sat
+packed at x 151.4 to 153.3 um, y 17.8 to 19.7 um, just left of a VDD strap's
+via column at x 153.3 to 154.1 um; before the tree each gate carries the
+clock and a gated clock of about 500 pins, so fourteen such nets left one
+2 um spot past the column. Two probes on t6's database changed nothing: 200
+rounds of the global router in place of 50 (still 1 gcell, and t3's 7 became
+8), and marking the clock nets special (the router routed them anyway). t9
+gives clock gates four sites of padding each side (other padded cells keep
+one; ``flow/padding.tcl``), which spreads the 30 gate masters' cells, and its
+``make grt`` ends with 0 congested gcells; the route stage after the tree
+finds 1.
+
+.. image:: closure_t9_grt.png
+   :width: 360
+
+The picture is ``flow/congestion_picture.py`` on t9's DEF before the tree,
+given an empty report, since the router wrote none.
+
+Tree trials (t8, t9)
+--------------------
+
+The tree stage builds each candidate setting of ``cts_tree_trials`` on the
+placement, measures it and takes it back, then builds the one with the least
+lateness: the latest rising register clock pin of clk_core at SS, or the
+registers' mean plus the SRAMs' 20 ps lag if that is later, since the SRAM
+chains aim there. Probes of nine settings besides the plain one on t3's and
+t6's placements (BUFx16f or BUFx12f inner buffers; BUFx12f and BUFx16f only,
+alone or with leaves of 32; BUFx8 to BUFx16f only; a 60 um buffer distance; a
+60 ps slew aim; leaves of 32 or 48), first measured by the latest falling
+edge, found no one setting best on both: BUFx12f inner buffers on t6's
+(325.9 ps after the edge, against 344.3 plain) and leaves of 48 on t3's
+(323.0 against 327.6). BUFx16f inner buffers made t6's latest falling edge
+14 ps earlier and t3's latest rising edge 19 ps later, and the 60 um buffer
+distance made the builder's own latency 46 and 72 ps later. The flow keeps
+three: the plain setting, BUFx12f inner buffers and leaves of 48. Lateness in
+ps (``tree_trials.txt`` of each tree stage; t3's from a probe with the same
+measure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - plain
+     - inner_x12
+     - leaves_48
+   * - t3
+     - 321.5
+     - 317.3
+     - 317.6
+   * - t6 (t8)
+     - 336.1
+     - 318.2
+     - 327.4
+   * - t9
+     - 331.0
+     - 319.0
+     - 322.5
+
+BUFx12f inner buffers were the earliest on all three, and the selection kept
+them each time. The three trials add about two minutes to the tree stage. On
+t9 the routed insertion was 321.8 ps, 28.2 ps inside the 350 ps limit; the
+SRAMs came in at up to 321.0 ps. The insertion still depends on the
+placement, within the spread of the candidates.
+
+A route fault found on t8
+-------------------------
+
+t8's route stage stopped at its last extraction: one net open
+(``net24747``, a buffer's output to the write data of three upper-left
+SRAMs). The electrical repair after extraction had split it with a new
+buffer at (209.5, 290.5) um, away from the net's old guides, and the final
+detailed route, which ran on those guides, could not reach the buffer's
+input. The repair and its legalization now run inside an incremental global
+route (``global_route -start_incremental`` and ``-end_incremental`` in
+``flow/route.tcl``), and t8 then routed with 0 violations. On t9 the fix
+left the clock as it was (insertion 321.8 ps before and after), and sign-off's
+slack and electrical checks passed both times, setup +74.7 and +74.8 ps,
+hold +7.5 ps.
+
