@@ -201,6 +201,97 @@ if {[info procs tool_time_extracted] ne ""} {
 # SRAM write-data net far from that net's old guides, and the router left the
 # buffer's input open.
 global_route -start_incremental
+
+# Register clock-pin slew
+# Sign-off holds every register clock pin to 60 ps at the typical corner. The
+# tree builder clusters the registers under a gate by its estimate, and can
+# leave a few far from the rest: on the layout of commit df39fab one leaf's
+# BUFx12f drove 54 registers in a column beside it and 4 more 44 um away, whose
+# wire took them to 64.8 ps at TT. Moving the driver to the middle of its
+# registers (trial t10) left that wire as it was, since the legalizer put the
+# driver back by the column. A leaf whose slowest register clock pin is over
+# detail_leaf_slew at SS on the extracted wires gives the registers more than
+# detail_leaf_reach from its driver to a new buffer of the same size, in the
+# middle of them and fed from the leaf driver's own input, and its driver goes
+# one size up in detail_leaf_sizes.
+set leaf_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "route: no slew at [get_full_name $pin]"
+  }
+  if {$slew <= $detail_leaf_slew} {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "route: no driver on [$net getName]"
+  }
+  set name [$driver getName]
+  if {![dict exists $leaf_drivers $name] || $slew > [lindex [dict get $leaf_drivers $name] 1]} {
+    dict set leaf_drivers $name [list $net $slew]
+  }
+}
+set split_index 0
+dict for {name entry} $leaf_drivers {
+  lassign $entry net slew
+  set driver [$block findInst $name]
+  set master [$driver getMaster]
+  set index [lsearch -exact $detail_leaf_sizes [$master getName]]
+  if {$index < 0} {
+    puts [format "route: leaf %s at %.1f ps has a driver of %s, left as it is" [$net getName] $slew [$master getName]]
+    continue
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $dx) + abs($y - $dy)) / double($micron) > $detail_leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] > 0} {
+    set xs [lmap iterm $far {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $far {lindex [$iterm getAvgXY] 2}]
+    set mx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set my [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set split [odb::dbInst_create $block $master "clkbuf_leaf_split_$split_index"]
+    $split setLocation [expr {int($mx)}] [expr {int($my)}]
+    $split setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block "clknet_leaf_split_$split_index"]
+    $split_net setSigType CLOCK
+    [$split findITerm A] connect [[$driver findITerm A] getNet]
+    [$split findITerm Y] connect $split_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    puts [format "route: leaf %s: %d registers more than %g um from its driver moved to %s" \
+      [$net getName] [llength $far] $detail_leaf_reach [$split getName]]
+    incr split_index
+  }
+  set size [$master getName]
+  if {$index < [llength $detail_leaf_sizes] - 1} {
+    set size [lindex $detail_leaf_sizes [expr {$index + 1}]]
+    replace_cell [get_cells $name] $size
+  }
+  puts [format "route: leaf %s at %.1f ps: driver %s now %s" [$net getName] $slew $name $size]
+}
+puts "route: [dict size $leaf_drivers] leaves over $detail_leaf_slew ps at SS, $split_index split"
+
 repair_all_nets $detail_slew_margin
 
 detailed_placement

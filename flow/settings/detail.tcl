@@ -34,3 +34,17 @@ set detail_macro_clock clk_core
 set detail_macro_window 60
 set detail_macro_max_buffers 3
 set detail_macro_delay_cell BUFx6f_ASAP7_75t_SL
+
+# Leaves whose slowest register clock pin is over this slew at SS on the
+# extracted wires, in ps, give their registers beyond detail_leaf_reach um from
+# the driver to a buffer of their own, and take a driver one size up.
+# Sign-off's limit is 60 ps at TT. On the layout of commit df39fab the slowest
+# pin on each of the 809 nets that clock registers read 1.20 to 1.39 times
+# slower at SS than at TT, least on the leaf with the most wire, so 66 ps at SS
+# is at most 55 ps at TT. On that layout 767 of the 856 leaf nets had every
+# register within 30 um of the driver, and 79 of the other 89 had one to four
+# beyond (cell origins).
+set detail_leaf_slew 66
+set detail_leaf_reach 30
+set detail_leaf_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
