@@ -294,6 +294,15 @@ puts "route: [dict size $leaf_drivers] leaves over $detail_leaf_slew ps at SS, $
 
 repair_all_nets $detail_slew_margin
 
+# The treated leaves' registers now launch earlier, and their fanouts' hold
+# had been repaired on the old clock: on trial t11 a stray register's path
+# into the next stage read +0.9 ps of hold at FF in sign-off. Hold is repaired
+# again, with the changed nets on estimates and the rest on the extracted
+# wires.
+if {[dict size $leaf_drivers] > 0} {
+  repair_timing -hold -hold_margin $detail_routed_hold_margin
+}
+
 detailed_placement
 check_placement
 global_route -end_incremental
