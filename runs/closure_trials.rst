@@ -79,6 +79,27 @@ project's clock check reads it. Trial t2 of the scan-tree work
      - 310.4 latest, 299.0 mean (chosen), against 323.5 and 311.0 plain
      - 321.8 (register), 321.0 (SRAM)
      - +74.8 / +7.5
+   * - t10
+     - t9's tree (route stage only), each leaf over 66 ps at SS on the extracted wires: driver moved to the middle of its registers and one size up
+     - as t9
+     - 1
+     - as t9
+     - not measured
+     - not run
+   * - t11
+     - t9's tree (route stage only), each leaf over 66 ps: registers beyond 30 um of the driver on a buffer of their own, driver one size up
+     - as t9
+     - 1
+     - as t9
+     - 321.8 (register), 321.0 (SRAM)
+     - +74.4 / +0.9
+   * - t12
+     - t11, with hold repaired again after the leaves
+     - as t9
+     - 1
+     - as t9
+     - 321.8 (register), 321.0 (SRAM)
+     - flow's own timer: +80.4 / +10.1
 
 The closing run of commit d816091 took t3's settings: it met the insertion
 margin with 37 ps and passed sign-off's slack and electrical checks with the
@@ -86,7 +107,9 @@ widest hold margin, but its placement still failed ``make grt``
 (``runs/signoff_closure.rst``). The flow now takes t9's: t6's floorplan, the
 padded clock gates, and the tree chosen from three candidates. ``make grt``
 passes on it, and its insertion has 28 ps of margin. The closing run
-``closure_b`` repeats it (``runs/signoff_closure_b.rst``).
+``closure_b`` repeated it and failed sign-off's clock check on four register
+clock pins at TT (``runs/signoff_closure_b.rst``); t10 to t12 treat that on
+the same tree, and the flow takes t12's route stage.
 
 Overflow before the tree
 ------------------------
@@ -284,3 +307,68 @@ left the clock as it was (insertion 321.8 ps before and after), and sign-off's
 slack and electrical checks passed both times, setup +74.7 and +74.8 ps,
 hold +7.5 ps.
 
+
+Register clock-pin slew (t10, t11, t12)
+---------------------------------------
+
+Closing run ``closure_b`` failed one check: four register clock pins of
+``u_place`` read 64.8 ps against sign-off's 60 ps at TT. They hang on leaf
+``clknet_leaf_4__027472_`` under ``u_place.g_stage[4].u_gate``, whose BUFx12f
+drives 54 registers in a column beside it and these 4 about 44 um away; the
+wire to the four runs across M6 and accounts for most of their slew (driver
+45.0 ps, pins 63.9 ps at TT, on a probe with OpenROAD and the kit's TT
+libraries on the rebuilt layout). The tree builder had priced the leaf at
+61.1 ps at SS, since it prices every clock wire at M6's resistance. Over the
+809 nets that clock registers, the slowest pin read 1.20 to 1.39 times slower
+at SS than at TT, and the ratio is least where the wire dominates, so the
+route stage takes a leaf whose slowest register clock pin is over 66 ps at SS
+on the extracted wires (at most 55 ps at TT). On t9's tree that is 8 leaves.
+Each trial reran the route stage alone on the closing run's tree stage, as
+rebuilt from commit 4e67995; slews are from the probe, TT and SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Treatment of the 8 leaves
+     - Slowest register clock pin, TT
+     - Slowest, SS
+     - Hold, FF
+   * - t9 (rebuilt)
+     - none
+     - 63.9 ps
+     - 76.6 ps
+     - +7.5 ps (sign-off)
+   * - t10
+     - driver moved to the middle of its registers, one size up
+     - 60.0 ps
+     - 69.4 ps
+     - not run
+   * - t11
+     - registers beyond 30 um on a new buffer, driver one size up
+     - 50.5 ps
+     - 66.2 ps
+     - +0.9 ps (sign-off), +1.6 ps (flow)
+   * - t12
+     - as t11, then hold repaired again
+     - 50.5 ps
+     - 66.2 ps
+     - +10.1 ps (flow)
+
+On t10 the legalizer put the moved BUFx16f back by the column, 4.4 um right
+of and 7.6 um above where it had been, and the router laid the leaf's wire as
+before; the larger
+driver alone took the four pins to 60.0 ps, no margin. A larger driver on
+the same wire had given 58.9 ps (BUFx16f) and 56.6 ps (BUFx24) in a what-if
+on the probe. t11 split two leaves (the four strays of this one, and two
+registers of ``clknet_leaf_144_clk_core``) and sized up all eight drivers;
+the slowest register clock pin is then on an untreated leaf, 50.5 ps at TT.
+The four strays then launched earlier: their clock arrival at FF moved from
+185.6 to 176.1 ps (the message of commit e2a6ef2 says 15 ps; the probe reads
+9.5 ps). Sign-off's slack check on t11 passed, but its worst hold was
++0.9 ps at FF, from ``u_place.stage_data[2401]`` into
+``u_place.next_data[353]``, since hold had been repaired on the old clock. t12
+repairs hold once more inside the same incremental global route: 576 hold
+buffers and 124 resized cells, the flow's worst hold +10.1 ps (+9.0 ps on the
+rebuilt t9), setup +80.4 ps in the flow, insertion 321.8 ps at SS as before.
+The next closing run takes t12's flow.

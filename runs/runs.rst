@@ -317,3 +317,25 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 7 before the tree, 14 after
      - 0, and 0 in sign-off's DRC
      - 65,925
+   * - closure_b (trial t9 repeated)
+     - 71,021 cells, frozen RTL and outline
+     - GDS and a whole sign-off run, SIGNOFF FAIL on the clock check's register clock-pin slew at TT, 64.8 ps against 60 (runs/signoff_closure_b.rst)
+     - +74.8 (sign-off, all groups)
+     - 0
+     - +74.8
+     - not kept
+     - +7.5 (sign-off, FF)
+     - 0 before the tree, 1 after
+     - 0, and 0 in sign-off's DRC
+     - not kept
+   * - closure trials t10 to t12
+     - 71,021 cells, frozen RTL and outline
+     - route stage on closure_b's tree; t11 sign-off electrical and slack only (runs/closure_trials.rst)
+     - +80.4 (t12, flow's timer, extracted)
+     - 0
+     - +80.4 (t12)
+     - as closure_b
+     - +0.9 (t11, sign-off, FF) / +10.1 (t12, flow)
+     - 1 after the tree
+     - 0 router violations
+     - not kept
