@@ -3,6 +3,11 @@
 include = "signoff/rpb.limits.toml"
 design = "design.json"
 
+# Twice every tool's time-out. On closing run closure_c the clock and exception
+# checks' audit of every port's paths in func at SS took about 55 of its 60
+# minutes, and on a trial run with other jobs on the machine it timed out.
+patience = 2
+
 [files]
 synth = "build/rpb/synth/rpb_top.v"
 def = "build/rpb/final/rpb_top.def"
