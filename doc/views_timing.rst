@@ -111,7 +111,7 @@ The model check
 
 The figures of the model must equal the block's within **3 ps**. A port that is missing from either side, a corner whose files are missing, or a session that did not finish fails the check. Paths that end on a ``set_max_delay`` or cross between the two clocks are printed as ``INFO`` and not judged, for the reason given above. The check also prints each clock pin's capacitance and the model's insertion delay at zero input slew, beside the earliest and latest clock arrival at the block's registers.
 
-Results on the closing run's routed database (runs/signoff_closure.rst), 1,438 ports, 1,334 input figures and 1,354 output figures for each side:
+Results on the routed database of closing run closure_c (runs/signoff_closure_c.rst), 1,438 ports, 1,334 input figures and 1,354 output figures for each side:
 
 .. list-table::
    :header-rows: 1
@@ -125,31 +125,31 @@ Results on the closing run's routed database (runs/signoff_closure.rst), 1,438 p
      - clk_fab pin, model insertion
      - Verdict
    * - SS
-     - -0.47 ps
+     - -0.73 ps
      - +0.01 ps
-     - +1.11 ps
-     - -0.54 ps
-     - 2.49 fF, 232.6 to 288.5 ps
-     - 5.83 fF, 37.1 to 44.6 ps
+     - +1.13 ps
+     - -0.48 ps
+     - 2.49 fF, 238.3 to 297.0 ps
+     - 5.67 fF, 38.1 to 44.1 ps
      - PASS
    * - TT
-     - -0.43 ps
+     - -0.54 ps
      - +0.01 ps
-     - +0.55 ps
-     - -0.36 ps
-     - 2.69 fF, 184.5 to 224.4 ps
-     - 6.02 fF, 30.0 to 35.8 ps
+     - +0.52 ps
+     - -0.34 ps
+     - 2.69 fF, 191.9 to 235.0 ps
+     - 5.87 fF, 30.8 to 35.7 ps
      - PASS
    * - FF
-     - -0.39 ps
-     - -0.01 ps
-     - +0.47 ps
-     - -0.30 ps
-     - 2.98 fF, 157.4 to 195.4 ps
-     - 6.32 fF, 26.3 to 31.1 ps
+     - -0.60 ps
+     - +0.01 ps
+     - +0.51 ps
+     - -0.27 ps
+     - 2.99 fF, 167.7 to 209.4 ps
+     - 6.17 fF, 27.0 to 31.3 ps
      - PASS
 
-Each difference is the worst of its column, model minus block. The block's registers see clk_core between 220.9 and 302.9 ps at SS, against the model's 232.6 to 288.5 ps at its clock pin.
+Each difference is the worst of its column, model minus block. The block's registers see clk_core between 226.4 and 311.9 ps at SS, against the model's 238.3 to 297.0 ps at its clock pin.
 
 ``make check-model-case`` runs the check on ``tests/cases/checks/model_bad.v``, a block of four flops, with a model whose ``data_in`` setup arc was moved 20 ps late by hand. The check must report ``FAIL SS input setup data_in rise`` (it reads 20.0 ps) and ``MODEL FAIL``, and it must also fail when the FF model is missing. The case needs no routed database.
 

@@ -339,3 +339,14 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 1 after the tree
      - 0 router violations
      - not kept
+   * - closure_c (trial t12 repeated)
+     - 71,021 cells, frozen RTL and outline
+     - GDS and a whole sign-off run, SIGNOFF PASS (runs/signoff_closure_c.rst)
+     - +75.4 (sign-off, all groups) / +253.9 (clk_fab)
+     - 0
+     - +75.4
+     - +111.6 (before the tree)
+     - slow +37.6, fast +9.0 (sign-off, func; shift +37.0 / +9.0)
+     - 0 before the tree, 1 after
+     - 0, and 0 in sign-off's DRC
+     - 65,574
