@@ -1,4 +1,5 @@
-# The project's own sign-off checks: rules report, clock tree, Vt share, scan shift, four-state run
+# The project's own sign-off checks: rules report, clock tree, Vt share, scan shift, four-state run,
+# and the area and power breakdown
 
 BUILD ?= build/rpb
 TOP ?= rpb_top
@@ -9,7 +10,7 @@ ifndef CHECKS_TOOLS
 include tools/checks.mk
 endif
 
-.PHONY: check-rules check-clock check-vt check-scan-shift check-xprop check-cases
+.PHONY: check-rules check-clock check-vt check-scan-shift check-xprop report-breakdown check-cases
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
@@ -116,6 +117,24 @@ check-xprop: $(CHECKS_DIR)/cells.v
 	grep -qx 'XPROP PASS' $(XPROP_DIR)/netlist.log || status=1; \
 	if [ $$status -eq 0 ]; then echo 'XPROP PASS'; else echo 'XPROP FAIL'; exit 1; fi
 
+# Area and power by cell class
+# The power comes from the per-instance table that sign-off's power step writes
+# into its own folder, which is build/signoff/rpb whatever BUILD is.
+BREAKDOWN_NETLIST ?= $(CHECK_NETLIST)
+BREAKDOWN_DEF ?= $(CHECK_DEF)
+BREAKDOWN_POWER ?= build/signoff/rpb/power/instances.tsv
+BREAKDOWN_LEFS ?= $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
+BREAKDOWN_LIBS ?= $(call checks_libs,TT)
+BREAKDOWN_FIGURES ?= signoff/rpb.limits.toml
+BREAKDOWN_CLOCKS ?= clk_core clk_fab
+BREAKDOWN_REPORT ?= $(CHECKS_DIR)/power_breakdown.txt
+
+report-breakdown:
+	mkdir -p $(dir $(BREAKDOWN_REPORT))
+	python3 checks/power_breakdown.py --netlist $(BREAKDOWN_NETLIST) --def $(BREAKDOWN_DEF) \
+	  --power $(BREAKDOWN_POWER) --top $(TOP) $(addprefix --clock ,$(BREAKDOWN_CLOCKS)) $(addprefix --lef ,$(BREAKDOWN_LEFS)) \
+	  $(addprefix --liberty ,$(BREAKDOWN_LIBS)) --macro-figures $(BREAKDOWN_FIGURES) --report $(BREAKDOWN_REPORT)
+
 # Bad inputs
 # Each check runs on its case in tests/cases/checks and must fail there, with
 # the named item failing. A check that passes on its case fails this target.
@@ -142,3 +161,4 @@ check-cases: $(CHECKS_DIR)/cells.v
 	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk check-xprop BUILD=$(CHECKS_DIR)/case_xprop \
 	  XPROP_RTL=$(CHECKS_CASES)/xprop_bad_top.sv XPROP_NETLIST=$(CHECKS_CASES)/xprop_bad_top.sv,xprop,\
 	  '^FAIL xprop core outputs' '^XPROP FAIL')
+
