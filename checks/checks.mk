@@ -10,7 +10,7 @@ ifndef CHECKS_TOOLS
 include tools/checks.mk
 endif
 
-.PHONY: check-rules check-clock check-vt check-scan-shift check-xprop report-breakdown check-cases
+.PHONY: check-rules check-clock check-vt check-scan-shift check-xprop report-breakdown check-cases check-breakdown-case
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
@@ -142,7 +142,7 @@ expect_failure = { if $(1) > $(CHECKS_DIR)/case_$(2).log 2>&1; then echo 'FAIL c
   for line in $(3); do grep -q "$$line" $(CHECKS_DIR)/case_$(2).log \
     || { echo "FAIL case $(2): no line '$$line'"; exit 1; }; done; echo 'PASS case $(2): failed as expected'; }
 
-check-cases: $(CHECKS_DIR)/cells.v
+check-cases: $(CHECKS_DIR)/cells.v check-breakdown-case
 	mkdir -p $(CHECKS_DIR)/case_scan $(CHECKS_DIR)/case_xprop
 	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk check-rules RULES_DEF=$(CHECKS_CASES)/rules_bad.def \
 	  RULES_CLOCKS=clk_core RULES_REPORT=$(CHECKS_DIR)/case_rules_report.txt,rules,\
@@ -162,3 +162,13 @@ check-cases: $(CHECKS_DIR)/cells.v
 	  XPROP_RTL=$(CHECKS_CASES)/xprop_bad_top.sv XPROP_NETLIST=$(CHECKS_CASES)/xprop_bad_top.sv,xprop,\
 	  '^FAIL xprop core outputs' '^XPROP FAIL')
 
+# The case has a power table that misses an instance and has a short line. It
+# reads only the libraries of its own cells to stay quick.
+check-breakdown-case:
+	mkdir -p $(CHECKS_DIR)
+	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk report-breakdown \
+	  BREAKDOWN_NETLIST=$(CHECKS_CASES)/breakdown_bad.v BREAKDOWN_DEF=$(CHECKS_CASES)/breakdown_bad.def \
+	  BREAKDOWN_POWER=$(CHECKS_CASES)/breakdown_bad.tsv BREAKDOWN_LEFS=$(word 1,$(CHECKS_CELL_LEFS)) \
+	  BREAKDOWN_LIBS="$(filter %_INVBUF_RVT_TT_nldm_220122.lib.gz %_SEQ_RVT_TT_nldm_220123.lib,$(call checks_libs,TT))" \
+	  BREAKDOWN_CLOCKS=clk_core BREAKDOWN_REPORT=$(CHECKS_DIR)/case_breakdown.txt,breakdown,\
+	  '^FAIL power table lines: 1 not parsed' '^FAIL power table instances: 2 instances of the layout' '^BREAKDOWN FAIL')
