@@ -32,11 +32,12 @@ SIGNOFF_CONFIG := signoff/rpb.toml
 SIGNOFF_ARGS ?=
 
 # The project's own checks run after the command, and each one's failure fails
-# the target, whatever the command's verdict.
+# the target, whatever the command's verdict. The area and power breakdown reads
+# the power table that the command leaves in build/signoff/rpb.
 signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-rules check-clock check-vt check-scan-shift check-xprop views-layout views-timing check-abstract check-model; do \
+	for check in report-breakdown check-rules check-clock check-vt check-scan-shift check-xprop views-layout views-timing check-abstract check-model; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
