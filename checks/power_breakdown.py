@@ -13,8 +13,9 @@ from library import read_liberty
 POWER_COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 
-# The router's hold repair names each buffer it adds hold<N>
-HOLD_NAME = re.compile(r"hold\d+")
+# The router's hold repair names each buffer it adds hold<N>, and the flow's
+# hold step names its delay cells hold_delay<N>
+HOLD_NAME = re.compile(r"hold(_delay)?\d+")
 
 SHOWN = 5
 TOLERANCE = 1e-9
