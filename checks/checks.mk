@@ -153,6 +153,12 @@ check-cases: $(CHECKS_DIR)/cells.v check-breakdown-case
 	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk check-clock CLOCK_DEF=$(CHECKS_CASES)/clock_bad.def \
 	  CLOCK_SPEF=$(CHECKS_CASES)/missing.spef CLOCK_SDC=$(CHECKS_CASES)/clock_bad.sdc CLOCK_CORNERS=SS CLOCK_MODES=func,clock_missing,\
 	  '^FAIL clock func SS inputs')
+	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk check-clock CLOCK_DEF=$(CHECKS_CASES)/clock_gate_bad.def \
+	  CLOCK_SPEF=$(CHECKS_CASES)/clock_gate_bad.spef CLOCK_SDC=$(CHECKS_CASES)/clock_gate_bad.sdc CLOCK_CORNERS=SS CLOCK_MODES=shift,clock_gate,\
+	  '^FAIL clock shift SS register clock pins: 1 of 5 reached from no clock port reg_stray/CLK' \
+	  '^INFO clock shift SS case analysis on scan_en released' \
+	  '^FAIL clock shift SS clock gates: 1 test pins held at 1 by logic. such as gate_tied/SE' \
+	  '^FAIL clock shift SS clk_core arrivals: 2 of 4 sinks' 'to reg_open/CLK.. insertion [0-9.]* ps. over 2 of 4 sinks' '^CLOCK FAIL')
 	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk check-vt VT_DEF=$(CHECKS_CASES)/vt_bad.def,vt,\
 	  '^FAIL vt_share' '^VT FAIL')
 	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk check-scan-shift BUILD=$(CHECKS_DIR)/case_scan \

@@ -117,6 +117,9 @@ foreach line [split [read $sdc_file] "\n"] {
 }
 close $sdc_file
 
+# Trees of every clock
+set trees [dict create]
+set reached [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set ports [get_property $clock sources]
@@ -130,7 +133,117 @@ foreach clock [all_clocks] {
     item 0 "$name: no register or macro clock pin found below [get_name $ports]"
     continue
   }
+  dict set trees $name $tree
+  foreach pin $sinks {
+    dict set reached [get_full_name $pin] 1
+  }
+}
 
+# Register clock pins off every tree
+set registers [all_registers -clock_pins]
+set outside {}
+foreach pin $registers {
+  if {![dict exists $reached [get_full_name $pin]]} {
+    lappend outside [get_full_name $pin]
+  }
+}
+item [expr {[llength $registers] > 0 && [llength $outside] == 0}] \
+  "register clock pins: [llength $outside] of [llength $registers] reached from no clock port [lrange $outside 0 4]"
+
+# Clock gates held open
+# The case analysis on a port that holds a clock gate's test pin at 1 is
+# released. For that state the kit's gate has a conditional CLK to GCLK arc
+# with a falling output only, and the timer then drops the unconditional arc,
+# so no rising edge would pass the gate. Logic that holds a test pin at 1
+# can't be released, and fails.
+proc gate_test_pins {files} {
+  set found [dict create]
+  foreach file $files {
+    set channel [open $file rb]
+    if {[string match *.gz $file]} {
+      zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    foreach match [regexp -all -indices -inline {clock_gate_test_pin\s*:\s*true} $text] {
+      set at [lindex $match 0]
+      set cell_at [string last "cell (" $text $at]
+      set head [string range $text $cell_at [expr {$cell_at + 200}]]
+      if {$cell_at < 0 || ![regexp {\Acell\s*\(\s*"?([^"\s)]+)} $head -> cell]} {
+        continue
+      }
+      set pins [regexp -all -inline {[^_\w]pin\s*\(\s*"?(\w+)} [string range $text $cell_at $at]]
+      if {[llength $pins] > 0} {
+        dict set found $cell [lindex $pins end]
+      }
+    }
+  }
+  return $found
+}
+
+proc holding_port {pin} {
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return ""
+    }
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+      return $port
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_lib_cells -of_objects $cell]
+    if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+}
+
+proc open_test_pins {trees test_pins} {
+  set held {}
+  set seen [dict create]
+  dict for {name tree} $trees {
+    foreach pin [lindex $tree 0] {
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[dict exists $seen $cell_name] || ![dict exists $test_pins $master]} {
+        continue
+      }
+      dict set seen $cell_name 1
+      set test [get_pins $cell_name/[dict get $test_pins $master]]
+      if {[sta::pin_sim_logic_value $test] eq "1"} {
+        lappend held $test
+      }
+    }
+  }
+  return $held
+}
+
+set test_pins [gate_test_pins $::env(CHECK_LIBS)]
+set released [dict create]
+foreach pin [open_test_pins $trees $test_pins] {
+  set port [holding_port $pin]
+  if {$port ne ""} {
+    dict incr released [get_name $port]
+  }
+}
+dict for {port count} $released {
+  unset_case_analysis [get_ports $port]
+  puts "INFO clock $mode $corner case analysis on $port released, which held $count clock gates open"
+}
+set held [open_test_pins $trees $test_pins]
+if {[llength $held] > 0} {
+  item 0 "clock gates: [llength $held] test pins held at 1 by logic, such as [get_full_name [lindex $held 0]]"
+}
+
+dict for {name tree} $trees {
+  lassign $tree tree_pins sinks
   set missing {}
   foreach pin $tree_pins {
     if {[get_property $pin direction] eq "output" && [dict exists $unannotated [get_full_name $pin]]} {
@@ -159,19 +272,13 @@ foreach clock [all_clocks] {
       set latest [list $arrival [get_full_name $pin]]
     }
   }
-  # In scan shift the clock gates' test enable is held at 1 by case analysis, and
-  # the timer then passes no clock edge through them, so their sinks are counted only.
-  if {[llength $unclocked] > 0} {
-    if {$mode eq "func"} {
-      item 0 "$name: [llength $unclocked] sinks without a clock arrival, such as [lindex $unclocked 0]"
-    } else {
-      puts "INFO clock $mode $corner $name [llength $unclocked] sinks without a clock arrival in this mode"
-    }
-  }
+  item [expr {[llength $unclocked] == 0}] \
+    "$name arrivals: [llength $unclocked] of [llength $sinks] sinks without a clock arrival [lrange $unclocked 0 4]"
   if {$earliest ne ""} {
     set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    set text [format "%s skew %.1f ps (%s to %s), insertion %.1f ps, %d sinks" $name $skew \
-      [lindex $earliest 1] [lindex $latest 1] [lindex $latest 0] [llength $sinks]]
+    set text [format "%s skew %.1f ps (%s to %s), insertion %.1f ps, over %d of %d sinks" $name $skew \
+      [lindex $earliest 1] [lindex $latest 1] [lindex $latest 0] \
+      [expr {[llength $sinks] - [llength $unclocked]}] [llength $sinks]]
     if {$name eq "clk_core" && $mode eq "func" && $corner eq $judged_corner} {
       item [expr {$skew <= $skew_limit}] "$name skew [format %.1f $skew] ps (limit $skew_limit)"
       item [expr {[lindex $latest 0] <= $insertion_limit}] \
