@@ -34,8 +34,9 @@ proc tool_keep_clock_layers {nets layers} {
 
 # Repair on extracted wires, rerouting what it changes
 proc tool_repair_routed {rules} {
-  global detail_routed_hold_margin
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $detail_routed_hold_margin
+  global detail_routed_repair_hold_margin
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $detail_routed_repair_hold_margin \
+    -hold_args {-hold_missed_only}
 }
 
 # The timer takes the extraction directly; read_spef here keeps only each
@@ -63,4 +64,12 @@ proc tool_tree_trial {options measure} {
     error "tree trial: $message"
   }
   return $result
+}
+
+# Hold repair of the ends under the margin alone. Without -hold_missed_only
+# the repair also pads every end that meets the margin narrowly (RSZ-9495),
+# for coupling and variation that the margin already covers: on trial t13
+# that took 2,598 buffers on global routes and 1,463 on extracted wires.
+proc tool_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
 }
