@@ -1,7 +1,7 @@
 # Clock tree for clk_core and clk_fab, with the SRAMs on the register tree
 
 set flow_dir [file dirname [file normalize [info script]]]
-foreach stage {kit floorplan power rules place route cts} {
+foreach stage {kit floorplan power rules place route cts detail} {
   source $flow_dir/settings/$stage.tcl
 }
 set out $::env(RPB_OUT)
@@ -327,15 +327,20 @@ foreach entry $macro_pins {
   puts [format "cts: %s clock arrives at %.1f ps" [[$pin getInst] getName] [arrival_at $pin]]
 }
 
+source $flow_dir/scan_order.tcl
+
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_modes
 
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $out/skew_tree.txt
+# Hold goes first too, since setup repair otherwise strings buffers on the
+# ends that miss hold
 repair_all_nets
+repair_hold $cts_hold_margin $detail_hold_margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin $detail_hold_margin
 detailed_placement
 check_placement
 

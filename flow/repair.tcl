@@ -8,3 +8,88 @@ proc repair_all_nets {{slew_margin 0}} {
     repair_design -slew_margin $slew_margin
   }
 }
+
+# Hold by delay cells
+# The stock hold repair strings two or three buffers on an end where one
+# delay cell does. Each end under the margin at the fast corner gets the
+# smallest delay cell that takes it to the aim, in front of that one pin,
+# unless the end's setup slack can't pay the cell's slow-corner delay. Cells
+# are given as {master fast_ps slow_ps}, fastest first.
+proc hold_ends {scenes margin} {
+  set worst [dict create]
+  set report [file tempfile path]
+  close $report
+  foreach scene $scenes {
+    report_checks -path_delay min -scenes $scene -format end -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $margin > $path
+    set report [open $path]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
+        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+          dict set worst $pin $slack
+        }
+      }
+    }
+    close $report
+  }
+  file delete $path
+  return $worst
+}
+
+proc insert_hold_delays {scenes margin aim cells setup_reserve} {
+  set added 0
+  set skipped 0
+  dict for {name slack} [hold_ends $scenes $margin] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "hold delays: no single pin $name"
+      incr skipped
+      continue
+    }
+    set need [expr {$aim - $slack}]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup]} {
+      set setup ""
+    }
+    set choice ""
+    foreach cell $cells {
+      lassign $cell master fast slow
+      if {$setup ne "" && $setup < $slow + $setup_reserve} {
+        break
+      }
+      set choice $master
+      if {$fast >= $need} {
+        break
+      }
+    }
+    if {$choice eq ""} {
+      puts [format "hold delays: %s misses by %.1f ps, setup slack %s, left to the repair" $name $need $setup]
+      incr skipped
+      continue
+    }
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$choice] 0] -load_pins $pin \
+      -buffer_name hold_delay -net_name hold_delay_net
+    incr added
+  }
+  puts "hold delays: $added cells added, $skipped ends left to the repair"
+  return $added
+}
+
+# Ends under the margin get delay cells that take them to the aim, and the
+# stock repair then takes any that are left to the margin
+proc repair_hold {margin {aim ""}} {
+  global hold_scenes hold_delay_cells hold_delay_rounds hold_setup_reserve
+  if {$aim eq ""} {
+    set aim $margin
+  }
+  for {set round 1} {$round <= $hold_delay_rounds} {incr round} {
+    if {[insert_hold_delays $hold_scenes $margin $aim $hold_delay_cells $hold_setup_reserve] == 0} {
+      break
+    }
+  }
+  if {[info procs tool_repair_hold] ne ""} {
+    tool_repair_hold $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}

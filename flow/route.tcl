@@ -88,8 +88,9 @@ estimate_parasitics -global_routing
 
 # Repair on global routes, then route again
 repair_all_nets
+repair_hold $detail_hold_margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $detail_hold_margin
+repair_hold $detail_hold_margin
 detailed_placement
 check_placement
 global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
@@ -294,14 +295,12 @@ puts "route: [dict size $leaf_drivers] leaves over $detail_leaf_slew ps at SS, $
 
 repair_all_nets $detail_slew_margin
 
-# The treated leaves' registers now launch earlier, and their fanouts' hold
-# had been repaired on the old clock: on trial t11 a stray register's path
-# into the next stage read +0.9 ps of hold at FF in sign-off. Hold is repaired
-# again, with the changed nets on estimates and the rest on the extracted
-# wires.
-if {[dict size $leaf_drivers] > 0} {
-  repair_timing -hold -hold_margin $detail_routed_hold_margin
-}
+# Hold on the extracted wires. The routed repair above mends only the ends
+# that miss, and those under the margin get delay cells here, with the changed
+# nets on estimates and the rest on the extracted wires. The treated leaves'
+# registers launch earlier too: on trial t11 a stray register's path into the
+# next stage read +0.9 ps of hold at FF in sign-off.
+repair_hold $detail_routed_hold_margin
 
 detailed_placement
 check_placement

@@ -56,6 +56,28 @@ set cts_macro_max_slew 75
 # and the earliest 63 ps ahead.
 set cts_macro_lag 20
 
-# Hold at both corners, with margin for the later routing
-set cts_hold_margin 10
+# Scan chains are taken in clock-leaf order, in runs of flops no farther
+# apart than this many um
+set cts_scan_reach 20
+
+# Hold at both corners. An end that misses gets one delay cell that takes it
+# to the global-route stage's margin, and ends that meet wait for the better
+# estimate there. On trial t15, mending the misses to 0 ps here left 696 ends
+# with two cells, and on t17, taking every end to 12 ps here took 2,423 cells
+# where t15 took 1,124.
+set cts_hold_margin 0
+
+# Delay cells for hold, each with its least delay at the fast corner and its
+# delay at the slow corner in ps, at the pin load of one register. The
+# platform bars them with its other weak cells, and only the hold step takes
+# them. An end gets one when its setup slack keeps the reserve as well.
+set hold_delay_cells {
+  {HB1xp67_ASAP7_75t_R 9 30}
+  {HB2xp67_ASAP7_75t_R 15 50}
+  {HB3xp67_ASAP7_75t_R 22 75}
+  {HB4xp67_ASAP7_75t_R 30 100}
+}
+set hold_delay_rounds 6
+set hold_setup_reserve 20
+set hold_scenes {fast shift_fast}
 set cts_setup_margin 0

@@ -1,8 +1,11 @@
 # Detailed routing, fill and extraction
 
-# Hold margin of the repair on global routes. With 10 ps, three write data
-# pins of bank 3 missed hold by up to 5 ps at the fast corner once extracted.
-set detail_hold_margin 20
+# Hold margin of the repair on global routes. On the layout of closing run
+# closure_c, sign-off's extraction read the ends' hold at FF a median 0.6 ps
+# below the global routes' estimate, and 1 in 100 more than 6.4 ps (scan
+# inputs), 7.3 ps (D pins) or 10.5 ps (SRAM pins) below it, at most 13.9 ps.
+# The ends that fall under the routed margin are mended after routing.
+set detail_hold_margin 12
 
 set detail_bottom_layer M2
 set detail_top_layer M7
@@ -19,8 +22,12 @@ set detail_rc_rules rcx_patterns.rules
 # Via resistance per cut, in ohms
 set detail_via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
-# Hold margin of the repair on extracted wires
-set detail_routed_hold_margin 5
+# Hold margins on the extracted wires: the routed repair mends the ends that
+# miss, and delay cells then take every end to the margin. Sign-off's hold at
+# FF read 1.1 ps below this timer's on closure_c, and its figure must stay at
+# 9 ps or more.
+set detail_routed_repair_hold_margin 0
+set detail_routed_hold_margin 11
 
 # Slew margin in percent of the last repair, on extracted wires. Without it
 # sign-off found one pin 6% over the limit at the slow corner.
