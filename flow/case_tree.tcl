@@ -48,10 +48,11 @@ proc case_tree_centre {points} {
   return [lrange $best 1 2]
 }
 
-# Nearest point on a row and off every macro and blockage, searched in rings
+# Nearest point on a row and off every macro and blockage, searched in rings.
+# A link across the notch can put a repeater 80 um or more inside it.
 proc case_tree_free_point {x y} {
   global case_tree_rows case_tree_keepouts
-  for {set ring 0} {$ring <= 40} {incr ring} {
+  for {set ring 0} {$ring <= 100} {incr ring} {
     set step [expr {$ring * 2.0}]
     set candidates [list [list $x $y]]
     if {$ring > 0} {
@@ -87,16 +88,39 @@ proc case_tree_free_point {x y} {
   error "case tree: no free site near $x $y"
 }
 
-# Repeaters on a load pin, stepping from the load towards its driver
+# Repeaters on a load pin, stepping from the load towards its driver. A step
+# whose free site lies no nearer the driver, as where a link crosses the
+# notch, goes along x or y alone instead, whichever gets nearer.
 proc case_tree_reach {pin x y driver_x driver_y} {
   global place_case_reach place_case_buffer
   set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
   set added 0
   while {$distance > $place_case_reach} {
     set fraction [expr {double($place_case_reach) / $distance}]
-    set x [expr {$x + ($driver_x - $x) * $fraction}]
-    set y [expr {$y + ($driver_y - $y) * $fraction}]
-    lassign [case_tree_free_point $x $y] x y
+    set dx [expr {$driver_x - $x}]
+    set dy [expr {$driver_y - $y}]
+    set steps [list [list [expr {$x + $dx * $fraction}] [expr {$y + $dy * $fraction}]]]
+    set sign_x [expr {$dx < 0 ? -1 : 1}]
+    set sign_y [expr {$dy < 0 ? -1 : 1}]
+    lappend steps [list [expr {$x + $sign_x * min(abs($dx), $place_case_reach)}] $y]
+    lappend steps [list $x [expr {$y + $sign_y * min(abs($dy), $place_case_reach)}]]
+    set best ""
+    set best_left $distance
+    foreach step $steps {
+      lassign [case_tree_free_point {*}$step] fx fy
+      set left [expr {abs($driver_x - $fx) + abs($driver_y - $fy)}]
+      if {$left < $best_left - 1.0} {
+        set best [list $fx $fy]
+        set best_left $left
+      }
+      if {$best ne "" && $step eq [lindex $steps 0]} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "case tree: no step nearer the driver at $driver_x $driver_y from $x $y"
+    }
+    lassign $best x y
     set buffer [insert_buffer -buffer_cell $place_case_buffer -load_pins $pin -location [list $x $y] \
       -buffer_name case_tree_repeater -net_name case_tree_repeater]
     lappend ::case_tree_cells $buffer
@@ -182,9 +206,11 @@ proc case_tree_build {net root_x root_y} {
     if {![$iterm isInputSignal]} {
       continue
     }
+    # global placement leaves a few cells in the notch or a macro's halo
+    # until legalization, so each load counts from its nearest free site
     lassign [$iterm getAvgXY] found x y
     lappend points [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
-      [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+      {*}[case_tree_free_point [expr {$x / double($micron)}] [expr {$y / double($micron)}]]]
   }
   set loads [llength $points]
   set level 0
