@@ -279,9 +279,9 @@ That drop matters. The block draws about 396 mA a rail, about 3.5 mA a strap. By
 Scan
 ----
 
-The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement. In the closing run nine chains hold 1,888 flops and three hold 1,887. The kit's scan flop has only an inverted output, so a chain of even length passes data through true and one of odd length inverts it, and our shift check passes every chain end to end on that netlist. Chain 0 starts with the 71 ``clk_fab`` flops and passes to the core flops through a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage.
+The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement and put in clock-leaf order once the clock tree is built. In the closing run nine chains hold 1,888 flops and three hold 1,887. The kit's scan flop has only an inverted output, so a chain of even length passes data through true and one of odd length inverts it, and our shift check passes every chain end to end on that netlist. Chain 0 starts with the 71 ``clk_fab`` flops and passes to the core flops through a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage.
 
-In scan shift the tester drives both clock ports with the same 100 MHz clock and holds ``scan_en`` and ``scan_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. The chip must hold both at 0 in functional operation. Patterns must be generated from the stitched netlist ``rpb_top.v``, since the chain order comes from placement.
+In scan shift the tester drives both clock ports with the same 100 MHz clock and holds ``scan_en`` and ``scan_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. The chip must hold both at 0 in functional operation. Patterns must be generated from the final netlist ``rpb_top.v``, since the chain order comes from placement and the clock tree.
 
 Duties of the neighbours
 ------------------------
