@@ -165,8 +165,12 @@ delay cells had taken every end to 12 ps on global routes, it still added
 placement estimates the margin costs more than it saves: 2,423 cells there
 against 1,124 when only the misses were mended.
 
-The closing run that followed took t19's flow with 12 ps on the extracted
-wires (``runs/signoff_closure_d.rst``).
+The closing run that followed, ``closure_d``, took t19's flow with 12 ps on
+the extracted wires and failed hold at one input port in sign-off, which
+times the ports' input delays from a register's early clock arrival
+(``runs/signoff_closure_d.rst``). The hold step now keeps 18 ps more at every
+end that an input port reaches, and the next closing run, ``closure_e``,
+took that flow (``runs/signoff_closure_e.rst``).
 
 Logic power
 -----------

@@ -350,3 +350,25 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 0 before the tree, 1 after
      - 0, and 0 in sign-off's DRC
      - 65,574
+   * - hold trials t13 to t22
+     - 71,021 cells (70,064 in t20 and t22), frozen RTL and outline
+     - GDS; t18 to t22 also sign-off's power step (runs/hold_recovery.rst)
+     - +22.7 to +58.4 (flow's timer, extracted, all groups)
+     - 0
+     - +22.7 to +58.4
+     - not kept
+     - +10.4 to +11.2 (flow, FF)
+     - 0 to 1 before the tree (t20, t22: 1), 0 to 7 after
+     - 0 router violations
+     - 14,756 to 15,287 of cells
+   * - closure_d (trial t19, 12 ps routed hold margin)
+     - 71,021 cells, frozen RTL and outline
+     - GDS and a sign-off run stopped at its slack check, FAIL (runs/signoff_closure_d.rst)
+     - +39.6 (flow's timer, extracted, all groups)
+     - 0
+     - +39.6
+     - not kept
+     - fast -4.0 (sign-off, func and shift, one input port); +11.1 (flow)
+     - 0 before the tree, 1 after
+     - 0 router violations
+     - 14,932 of cells
