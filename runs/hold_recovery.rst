@@ -82,10 +82,12 @@ Changes
   delay at SS and a 20 ps reserve. The stock repair then mends what is
   left, the missed ends only.
 * Margins follow the estimates' spread: misses only on placement estimates
-  (aimed at the next stage's margin), 12 ps on global routes, and 11 ps on
+  (aimed at the next stage's margin), 12 ps on global routes, and 12 ps on
   the extracted wires, where the routed repair mends only the ends that
   miss. Sign-off read hold at FF 1.1 ps below the flow's extracted timing on
-  closure_c.
+  closure_c. Ends that an input port reaches keep 18 ps more, since sign-off
+  times the ports' input delays from an earlier clock arrival than the
+  flow's timer (``runs/signoff_closure_d.rst``).
 * Hold is mended before each setup repair as well as after it, since setup
   repair otherwise buffers the ends that miss hold.
 * The scan-enable tree builder took each load where global placement left

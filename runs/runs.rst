@@ -372,3 +372,14 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 0 before the tree, 1 after
      - 0 router violations
      - 14,932 of cells
+   * - closure_e (closure_d with 18 ps more hold at input ports)
+     - 71,021 cells, frozen RTL and outline
+     - GDS and a whole sign-off run, SIGNOFF PASS (runs/signoff_closure_e.rst)
+     - +39.6 (sign-off, all groups) / +346.0 (clk_fab, flow)
+     - 0
+     - +39.6
+     - not kept
+     - slow +28.7, fast +8.4 (sign-off, func; shift +28.7 / +7.5)
+     - 0 before the tree, 2 after
+     - 0, and 0 in sign-off's DRC
+     - 64,272
