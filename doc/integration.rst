@@ -3,7 +3,7 @@ Molecule-RPB integration notes
 
 Molecule-RPB is delivered as one hard block, ``rpb_top``, an L-shaped ASAP7 macro whose upper-right notch holds the RDMA transport. The chip carries two of them, one per 400GbE port. Each has its own transport in its notch and its own flash back end below its bottom edge. What the block does at its ports is specified in the Molecule-RPB interface, and how it works inside is in the Molecule-RPB specification. These notes give what the chip team needs to place the block, clock it, power it and time it.
 
-The figures below come from the closing run closure_c (the frozen RTL of commit cfdf3f1 on the frozen outline, flow of commit e2a6ef2), recorded in run record signoff_closure_c, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes. Release 1.0 is the release run on the build of the earlier closing run (flow of commit d816091, run record signoff_closure); no release run has been made on closure_c's build.
+The figures below come from the closing run closure_e (the frozen RTL of commit cfdf3f1 on the frozen outline, flow of commit 355ff44), recorded in run record signoff_closure_e, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes, and release 1.1 is the release run on its build.
 
 Outline and notch
 -----------------
@@ -26,7 +26,7 @@ The block's origin is the lower-left corner of its bounding box, which is also t
    * - core (rows, rails and straps)
      - (1.08, 1.08) to (463.644, 356.40), and rows stop 1.08 um short of the notch
    * - utilization of the L (closing run)
-     - 48.1%, from 65,574 um² of cells and macros
+     - 47.2%, from 64,272 um² of cells and macros
 
 The notch is a placement and routing blockage on every layer of the block. The transport fills it, and its own pins face the block's pins on the notch's two inner edges. The outline was frozen at RTL freeze and will not change.
 
@@ -134,29 +134,29 @@ The port budgets below count from the mean clock arrival at the block's register
      - Spread over all clock pins (ps)
    * - ``clk_core``
      - SS, 0.63 V, 100 C
-     - 279.5
-     - 321.8
+     - 288.1
+     - 332.4
      - 54.3
    * - ``clk_core``
      - TT, 0.70 V
-     - 222.4
-     - 252.9
-     - 39.5
+     - 232.2
+     - 269.0
+     - 54.9
    * - ``clk_core``
      - FF, 0.77 V, 0 C
-     - 193.8
-     - 224.5
-     - 41.7
+     - 204.3
+     - 239.8
+     - 59.5
    * - ``clk_fab``
      - SS
-     - 58.5
-     - 64.6
-     - 4.0
+     - 58.4
+     - 64.5
+     - 4.1
    * - ``clk_fab``
      - TT
-     - 44.0
-     - 48.7
-     - 3.3
+     - 43.9
+     - 48.6
+     - 3.4
    * - ``clk_fab``
      - FF
      - 36.6
@@ -272,9 +272,9 @@ The 135 straps from x = 2.128 to 276.560 run the full height, from y = 1.04 to 3
 
 Each strap is centred on the middle open M7 track of its group of four (x ≡ 0.080 mod 0.256 in block coordinates), so on the R0 placement grid above the straps of both slices have the same phase on the chip's grid. The block has no M8 straps. Its M8 holds only the pads of the via stacks that join the M1 and M2 rails and the SRAMs' M4 supply pins to the straps, so the chip routes no M8 over the block.
 
-The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.39% (9.76 mV at the typical 0.70 V) on the worst rail, at 277.8 mW on the sustained workload, of which 226.1 mW are the SRAMs (closing run). That leaves the chip 1.11%, or 7.7 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
+The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.39% (9.76 mV at the typical 0.70 V) on the worst rail, at 275.0 mW on the sustained workload, of which 226.1 mW are the SRAMs (closing run). That leaves the chip 1.11%, or 7.7 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
 
-That drop matters. The block draws about 396 mA a rail, about 3.5 mA a strap. By the kit's extraction value for M9 (8.9 ohm a micron at 40 nm width), an 0.8 um strap has about 0.45 ohm a micron, so a full-height strap fed only at its two ends would drop about 3.5 mA x 0.45 x 355 / 8 = 69 mV at its middle. Fed every s um along its length it drops about 9.9 uA/um x 0.45 ohm/um x s² / 8, which is 0.2 mV at s = 20 um and 1.4 mV at s = 50 um. The chip should therefore feed every strap along its length from above M9, for example with straps or bumps on the Pad layer crossing the block's straps every few tens of microns.
+That drop matters. The block draws about 393 mA a rail, about 3.5 mA a strap. By the kit's extraction value for M9 (8.9 ohm a micron at 40 nm width), an 0.8 um strap has about 0.45 ohm a micron, so a full-height strap fed only at its two ends would drop about 3.5 mA x 0.45 x 355 / 8 = 69 mV at its middle. Fed every s um along its length it drops about 9.9 uA/um x 0.45 ohm/um x s² / 8, which is 0.2 mV at s = 20 um and 1.4 mV at s = 50 um. The chip should therefore feed every strap along its length from above M9, for example with straps or bumps on the Pad layer crossing the block's straps every few tens of microns.
 
 Scan
 ----
@@ -324,7 +324,7 @@ Make builds every view from a clean checkout and the installed tools into ``buil
 The views leave some things out, and the chip's analysis must allow for them:
 
 - The Liberty models are estimates where a path meets an SRAM, because the ASAP7 fakerams have one typical timing view, which the block uses at every corner with a 10% derate.
-- The kit has one set of extraction rules, so the three SPEF files carry the same parasitics (329.3 pF, the sum of the nets' totals, at each corner in the closing run).
+- The kit has one set of extraction rules, so the three SPEF files carry the same parasitics (336.3 pF, the sum of the nets' totals, at each corner in the closing run).
 - Nothing models signal integrity. Coupling between the chip's wires on the reserved tracks and the block's wires on the tracks beside them was not analysed.
 - There is no power model. The block's power is the sign-off figure above, on the sustained workload.
 - The kit has no antenna rules, so the views carry no antenna data.

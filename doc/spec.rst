@@ -512,7 +512,7 @@ The core tree serves about 20,000 to 22,500 register sinks and the 22 macros, an
 
 Clock gates (ICGx1, test enable on ``scan_en``) sit on the delay line, the hub and FIFO registers, the bitmap rows and the counters.
 
-The tree's leaves aim at a slew of 75 ps at the register clock pins at SS, under a quarter of the 320 ps limit; sign-off judges the slew at the register clock pins at TT against 60 ps. At the libraries' own pace of 37.5 ps that aim, not the cluster size, bounded how many registers a leaf drove (23 on average), and the tree needed a level more. The tree builder prices every clock wire at M6's resistance, but the leaves route on the lower layers, so after the first detailed route the route stage takes each leaf whose slowest register clock pin is over 66 ps at SS on the extracted wires: the registers more than 30 um from its driver go onto a buffer of their own, the driver goes one size up, and hold is repaired again. On closing run closure_b one leaf with four such strays read 64.8 ps at TT (runs/signoff_closure_b.rst); on closing run closure_c the route stage treated 8 leaves and sign-off read 50.2 ps. The tree itself is the earliest of three candidate settings, each built on the placement and taken back, and the SRAMs hang on the register tree by buffer chains aimed 20 ps after the registers' mean arrival, since their long chains route faster than the placement estimate prices them. On closing run closure_c (runs/signoff_closure_c.rst) the latest sink arrives at 321.8 ps at SS. The margin depends on the placement as well: before the candidate settings, the same settings left 2.6 and 9.9 ps on two other placements of the trials (runs/closure_trials.rst), where the builder ran the trunk's inner nets at slow edges. The part that every latest sink shares is a clock gate with a tree of two levels below it, about 100 ps.
+The tree's leaves aim at a slew of 75 ps at the register clock pins at SS, under a quarter of the 320 ps limit; sign-off judges the slew at the register clock pins at TT against 60 ps. At the libraries' own pace of 37.5 ps that aim, not the cluster size, bounded how many registers a leaf drove (23 on average), and the tree needed a level more. The tree builder prices every clock wire at M6's resistance, but the leaves route on the lower layers, so after the first detailed route the route stage takes each leaf whose slowest register clock pin is over 66 ps at SS on the extracted wires: the registers more than 30 um from its driver go onto a buffer of their own, the driver goes one size up, and hold is repaired again. On closing run closure_b one leaf with four such strays read 64.8 ps at TT (runs/signoff_closure_b.rst); on closing run closure_c the route stage treated 8 leaves and sign-off read 50.2 ps, and on closure_e it treated none and sign-off read 51.9 ps. The tree itself is the earliest of three candidate settings, each built on the placement and taken back, and the SRAMs hang on the register tree by buffer chains aimed 20 ps after the registers' mean arrival, since their long chains route faster than the placement estimate prices them. On closing run closure_c (runs/signoff_closure_c.rst) the latest sink arrived at 321.8 ps at SS, and on closure_e (runs/signoff_closure_e.rst), with the same tree, at 332.4 ps. The margin depends on the placement as well: before the candidate settings, the same settings left 2.6 and 9.9 ps on two other placements of the trials (runs/closure_trials.rst), where the builder ran the trunk's inner nets at slow edges. The part that every latest sink shares is a clock gate with a tree of two levels below it, about 100 ps.
 
 Scan
 ~~~~

@@ -84,13 +84,13 @@ In the block's own sign-off a budget counts from the clock edge at one register 
      - clk_core, early and late
      - clk_fab, early and late
    * - SS
-     - 240.6 / 281.0 ps
-     - 38.4 / 45.6 ps
+     - 256.2 / 301.9 ps
+     - 38.5 / 45.2 ps
    * - TT
-     - 189.4 / 221.8 ps
-     - 30.9 / 36.4 ps
+     - 208.0 / 243.1 ps
+     - 30.9 / 36.2 ps
    * - FF
-     - 163.6 / 191.1 ps
+     - 183.8 / 213.7 ps
      - 27.2 / 31.8 ps
 
 Set ``rpb_corner`` to the corner before reading the file (SS by default). Timed with the SS model and ``rpb_top_func.sdc`` on route_release's views, every input's setup and hold slack equals the routed block's own to within 0.5 ps. Outputs come out 3 to 30 ps tighter (24 ps at most of them), because the block's own timing gives back the pessimism of the clock path that each launching register shares with the reference register, and a virtual clock shares nothing.
@@ -111,7 +111,7 @@ The model check
 
 The figures of the model must equal the block's within **3 ps**. A port that is missing from either side, a corner whose files are missing, or a session that did not finish fails the check. Paths that end on a ``set_max_delay`` or cross between the two clocks are printed as ``INFO`` and not judged, for the reason given above. The check also prints each clock pin's capacitance and the model's insertion delay at zero input slew, beside the earliest and latest clock arrival at the block's registers.
 
-Results on the routed database of closing run closure_c (runs/signoff_closure_c.rst), 1,438 ports, 1,334 input figures and 1,354 output figures for each side:
+Results on the routed database of closing run closure_e (runs/signoff_closure_e.rst), 1,438 ports, 1,334 input figures and 1,354 output figures for each side:
 
 .. list-table::
    :header-rows: 1
@@ -125,31 +125,31 @@ Results on the routed database of closing run closure_c (runs/signoff_closure_c.
      - clk_fab pin, model insertion
      - Verdict
    * - SS
-     - -0.73 ps
+     - -0.71 ps
      - +0.01 ps
-     - +1.13 ps
-     - -0.48 ps
-     - 2.49 fF, 238.3 to 297.0 ps
-     - 5.67 fF, 38.1 to 44.1 ps
+     - +1.14 ps
+     - -0.56 ps
+     - 2.50 fF, 247.0 to 307.2 ps
+     - 5.66 fF, 38.1 to 44.1 ps
      - PASS
    * - TT
-     - -0.54 ps
+     - -0.53 ps
      - +0.01 ps
-     - +0.52 ps
-     - -0.34 ps
-     - 2.69 fF, 191.9 to 235.0 ps
-     - 5.87 fF, 30.8 to 35.7 ps
+     - +0.56 ps
+     - -0.35 ps
+     - 2.69 fF, 195.7 to 250.1 ps
+     - 5.85 fF, 30.8 to 35.7 ps
      - PASS
    * - FF
-     - -0.60 ps
+     - -0.58 ps
      - +0.01 ps
-     - +0.51 ps
-     - -0.27 ps
-     - 2.99 fF, 167.7 to 209.4 ps
-     - 6.17 fF, 27.0 to 31.3 ps
+     - +0.49 ps
+     - -0.33 ps
+     - 2.99 fF, 165.6 to 223.9 ps
+     - 6.15 fF, 27.0 to 31.3 ps
      - PASS
 
-Each difference is the worst of its column, model minus block. The block's registers see clk_core between 226.4 and 311.9 ps at SS, against the model's 238.3 to 297.0 ps at its clock pin.
+Each difference is the worst of its column, model minus block. The block's registers see clk_core between 234.6 and 322.6 ps at SS, against the model's 247.0 to 307.2 ps at its clock pin.
 
 ``make check-model-case`` runs the check on ``tests/cases/checks/model_bad.v``, a block of four flops, with a model whose ``data_in`` setup arc was moved 20 ps late by hand. The check must report ``FAIL SS input setup data_in rise`` (it reads 20.0 ps) and ``MODEL FAIL``, and it must also fail when the FF model is missing. The case needs no routed database.
 
