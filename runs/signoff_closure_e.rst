@@ -192,3 +192,16 @@ more are recorded in ``runs/hold_recovery.rst``.
 Setup fell from +75.4 to +39.6 ps at SS on the reset input into its
 synchronizer under its 1 ns bound: the input-port margin gave that end two
 HB1 cells (64 ps at SS) where closure_c had one BUFx2 (33 ps).
+
+Release run
+-----------
+
+``signoff run signoff/rpb.toml --release -j 8`` on this run's build, with the
+checkout at commit 6ca0765 (this run's ``runs/signoff.csv``), took 116
+minutes alongside the end of the project's own checks:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS rpb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
