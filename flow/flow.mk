@@ -23,7 +23,7 @@ FLOORPLAN_STAMP := $(call stamp_of,$(FLOORPLAN_DIR),$(FLOW_COMMON) $(FLOW_SDC) f
   flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/notch.tcl flow/mouths.tcl flow/taps.tcl flow/pdn.tcl \
   flow/scan_swap.tcl $(PNR_HOOKS),$(FLOW_NETLIST_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS) die=$(FLOW_DIE))
 PLACE_STAMP := $(call stamp_of,$(PLACE_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/place.tcl flow/padding.tcl \
-  flow/scan_stitch.tcl flow/case_tree.tcl flow/report.tcl flow/ir.tcl flow/repair.tcl $(PNR_HOOKS),$(FLOORPLAN_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
+  flow/scan_stitch.tcl flow/spares.tcl flow/case_tree.tcl flow/report.tcl flow/ir.tcl flow/repair.tcl $(PNR_HOOKS),$(FLOORPLAN_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
 GRT_STAMP := $(call stamp_of,$(GRT_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/grt.tcl flow/report.tcl,\
   $(PLACE_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
 CTS_STAMP := $(call stamp_of,$(CTS_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings/cts.tcl flow/settings/detail.tcl flow/cts.tcl flow/scan_order.tcl flow/corners.tcl flow/case_free.sdc flow/padding.tcl \

@@ -28,6 +28,7 @@ foreach {layers adjustment} $route_layer_adjustments {
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 write_db $out/global.odb
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 # Port buffers
 # buffer_ports leaves out the inputs that case analysis holds (scan_en and
@@ -51,6 +52,13 @@ repair_all_nets
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
+
+# Spares keep their legal places from here on
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 estimate_parasitics -placement
 source $flow_dir/report.tcl

@@ -45,7 +45,7 @@ proc scan_source {iterm} {
 # Chains as stitched, from each scan input port
 set next [dict create]
 foreach inst [$block getInsts] {
-  if {![is_scan_flop $inst]} {
+  if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} {
     continue
   }
   set source [scan_source [$inst findITerm SI]]

@@ -31,3 +31,25 @@ set place_case_fanout 8
 set place_case_span 60
 set place_case_reach 60
 set place_case_inverter INVx4_ASAP7_75t_R
+
+# Spare cells for metal-only fixes (Spare cells in the specification). Gate
+# clusters every 30 um leave every row point within about 21 um of one on the
+# open rows, and gaps are filled to 40 um, under the 50 um reach. Flops sit at
+# every second grid point (60 um) and are filled to 80 um, under 100 um.
+set spare_pitch 30
+set spare_fill_reach 40
+set spare_flop_every 2
+set spare_flop_fill_reach 80
+set spare_gates {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 2
+  buf BUFx2_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 1
+  oa22 OA22x2_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flops 2
