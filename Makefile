@@ -37,7 +37,7 @@ SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	for check in report-breakdown check-rules check-clock check-vt check-scan-shift check-xprop views-layout views-timing check-abstract check-model; do \
+	for check in report-breakdown check-rules check-clock check-vt check-scan-shift check-xprop check-spares views-layout views-timing check-abstract check-model; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -10,7 +10,7 @@ ifndef CHECKS_TOOLS
 include tools/checks.mk
 endif
 
-.PHONY: check-rules check-clock check-vt check-scan-shift check-xprop report-breakdown check-cases check-breakdown-case
+.PHONY: check-rules check-clock check-vt check-scan-shift check-xprop check-spares report-breakdown check-cases check-breakdown-case
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
@@ -117,6 +117,16 @@ check-xprop: $(CHECKS_DIR)/cells.v
 	grep -qx 'XPROP PASS' $(XPROP_DIR)/netlist.log || status=1; \
 	if [ $$status -eq 0 ]; then echo 'XPROP PASS'; else echo 'XPROP FAIL'; exit 1; fi
 
+# Spare cells
+# Every spare must still be free in the release layout
+SPARES_DEF ?= $(CHECK_DEF)
+SPARES_MAP ?= $(CHECKS_DIR)/spare_map.csv
+
+check-spares:
+	mkdir -p $(dir $(SPARES_MAP))
+	python3 checks/spare_reach.py --def $(SPARES_DEF) $(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)) \
+	  --all-free --map $(SPARES_MAP)
+
 # Area and power by cell class
 # The power comes from the per-instance table that sign-off's power step writes
 # into its own folder, which is build/signoff/rpb whatever BUILD is.
@@ -164,6 +174,9 @@ check-cases: $(CHECKS_DIR)/cells.v check-breakdown-case
 	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk check-scan-shift BUILD=$(CHECKS_DIR)/case_scan \
 	  SCAN_NETLIST=$(CHECKS_CASES)/scan_shift_bad.v,scan,\
 	  '^FAIL chain balance' '^FAIL shift chain 7' '^SCAN FAIL')
+	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk check-spares SPARES_DEF=$(CHECKS_CASES)/spares_bad.def \
+	  SPARES_MAP=$(CHECKS_DIR)/case_spares.csv,spares,\
+	  '^FAIL ties' '^FAIL reach xor2' '^FAIL reach flop' '^PASS reach nor2' '^SPARES FAIL')
 	@$(call expect_failure,$(MAKE) --no-print-directory -f checks/checks.mk check-xprop BUILD=$(CHECKS_DIR)/case_xprop \
 	  XPROP_RTL=$(CHECKS_CASES)/xprop_bad_top.sv XPROP_NETLIST=$(CHECKS_CASES)/xprop_bad_top.sv,xprop,\
 	  '^FAIL xprop core outputs' '^XPROP FAIL')

@@ -37,8 +37,12 @@ Views
      - ``rpb_top.abstract_check.txt``
      - ``checks/abstract_check.py`` on the abstract and the final DEF
      - timing and anything below the obstructions
+   * - Spare map
+     - ``rpb_top.spares.csv``
+     - ``checks/spare_reach.py`` (``make check-spares``) on the final DEF
+     - every cell that is not a spare; it lists each spare's name, master, lower left corner in um, orientation and state (free or used)
 
-Both netlists have the scan chains stitched. A view whose check fails is not left under its own name. The rules report is then kept as ``rpb_top.rules.failed.txt`` and the abstract check as ``rpb_top.abstract_check.failed.txt``, and the target fails.
+Both netlists have the scan chains stitched and hold the spare cells with their tied inputs. The spare map is written only when the spare check passes. A view whose check fails is not left under its own name. The rules report is then kept as ``rpb_top.rules.failed.txt`` and the abstract check as ``rpb_top.abstract_check.failed.txt``, and the target fails.
 
 Abstract
 --------

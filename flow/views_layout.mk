@@ -2,7 +2,7 @@
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_FINAL := $(FINAL_DIR)
-VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP).,gds lef v physical.v rules.txt abstract_check.txt)
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP).,gds lef v physical.v rules.txt abstract_check.txt spares.csv)
 ABSTRACT_INPUTS := flow/abstract.py flow/settings.py checks/layout.py checks/rules.py checks/library.py \
   $(addprefix flow/settings/,kit.tcl rules.tcl detail.tcl power.tcl)
 
@@ -10,6 +10,7 @@ ABSTRACT_INPUTS := flow/abstract.py flow/settings.py checks/layout.py checks/rul
 
 views-layout: $(VIEWS_LAYOUT)
 	@grep -E '^(RULES|ABSTRACT) ' $(VIEWS_DIR)/$(TOP).rules.txt $(VIEWS_DIR)/$(TOP).abstract_check.txt
+	@grep -c ',free$$' $(VIEWS_DIR)/$(TOP).spares.csv | sed 's/^/SPARES free in the map: /'
 
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_FINAL)/$(TOP).gds
 	mkdir -p $(@D)
@@ -33,6 +34,13 @@ $(VIEWS_DIR)/$(TOP).rules.txt: $(VIEWS_FINAL)/$(TOP).def checks/rules.py checks/
 	mkdir -p $(@D)
 	$(MAKE) --no-print-directory check-rules RULES_DEF=$< RULES_REPORT=$@.part > $(VIEWS_DIR)/rules.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|RULES)' $(VIEWS_DIR)/rules.log; mv $@.part $(VIEWS_DIR)/$(TOP).rules.failed.txt; exit 1; }
+	mv $@.part $@
+
+# Spare map, from the spare check on the final layout
+$(VIEWS_DIR)/$(TOP).spares.csv: $(VIEWS_FINAL)/$(TOP).def checks/spare_reach.py checks/layout.py
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$< SPARES_MAP=$@.part > $(VIEWS_DIR)/spares.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|SPARES)' $(VIEWS_DIR)/spares.log; rm -f $@.part; exit 1; }
 	mv $@.part $@
 
 # Abstract check
