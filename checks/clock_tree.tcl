@@ -140,7 +140,36 @@ foreach clock [all_clocks] {
 }
 
 # Register clock pins off every tree
-set registers [all_registers -clock_pins]
+# A clock pin driven only by a cell without inputs (a tie cell) belongs to a
+# spare flop, which stays off the tree, and is left out.
+proc tied_off {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] == 0} {
+    return 0
+  }
+  foreach driver $drivers {
+    set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $driver]]
+    if {$cell eq "" || [llength [get_lib_pins -quiet -of_objects $cell -filter "direction == input"]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set registers {}
+set tied {}
+foreach pin [all_registers -clock_pins] {
+  if {[tied_off $pin]} {
+    lappend tied [get_full_name $pin]
+  } else {
+    lappend registers $pin
+  }
+}
+puts "INFO clock $mode $corner register clock pins tied off (spare flops), left out: [llength $tied]"
 set outside {}
 foreach pin $registers {
   if {![dict exists $reached [get_full_name $pin]]} {

@@ -16,6 +16,8 @@ PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 # The router's hold repair names each buffer it adds hold<N>, and the flow's
 # hold step names its delay cells hold_delay<N>
 HOLD_NAME = re.compile(r"hold(_delay)?\d+")
+# Spare cells for metal-only fixes are named spare_<cluster>_<kind>_<n>
+SPARE_NAME = re.compile(r"spare_\d+_")
 
 SHOWN = 5
 TOLERANCE = 1e-9
@@ -324,6 +326,9 @@ def classify(design, components, clocks):
             classes[name] = ("physical cells", "fill and decap" if "SPACER" in lef_class else "taps")
         elif cell is None:
             raise Fault(f"library: no Liberty cell {master} (instance {name})")
+        elif SPARE_NAME.match(name):
+            classes[name] = ("spare cells", "flip-flops" if cell.sequential() else "tie cells"
+                             if cell.outputs() and not cell.inputs() else "gates")
         elif cell.clock_gate:
             classes[name] = ("clock gates", "on the clock tree" if name in gates else "off the clock tree")
         elif cell.sequential():
@@ -377,7 +382,7 @@ def classify(design, components, clocks):
 # Report
 
 CLASS_ORDER = ("SRAMs", "clock tree", "clock gates", "flip-flops and latches", "hold buffers",
-               "inverters behind QN", "other logic", "physical cells")
+               "inverters behind QN", "other logic", "spare cells", "physical cells")
 COLUMNS = ("cells", "area um2", "internal mW", "switching mW", "leakage mW", "total mW")
 
 
