@@ -1,6 +1,6 @@
 """Picture of a placed or routed DEF for readers: the L outline with its notch, the
-macros, the standard cells as a density shade, and every signal pin marked on its
-edge in the colour of its port group."""
+macros, the standard cells as a density shade, the spare-cell clusters, and every
+signal pin marked on its edge in the colour of its port group."""
 
 import argparse
 import re
@@ -22,6 +22,8 @@ PIN_COLOURS = [
     ("rst_", (255, 80, 80)),
 ]
 OTHER_PIN = (255, 255, 255)
+SPARE_GATES = (190, 255, 0)
+SPARE_FLOPS = (255, 60, 160)
 
 
 class ParseError(Exception):
@@ -43,6 +45,16 @@ def read_pins(text, units):
             raise ParseError(f"pin {name.group(1)} has no location")
         pins.append((name.group(1), float(place.group(1)) / units, float(place.group(2)) / units))
     return pins
+
+
+def read_spares(text, units):
+    """Spare clusters as {number: [x, y, has flops]}, at their first cell, in um."""
+    clusters = {}
+    pattern = r"-\s+spare_(\d+)_(\w+?)_\d+\s+\S+\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s+(-?\d+)\s+(-?\d+)\s+\)"
+    for number, kind, x, y in re.findall(pattern, text):
+        cluster = clusters.setdefault(number, [float(x) / units, float(y) / units, False])
+        cluster[2] = cluster[2] or kind == "dff"
+    return clusters
 
 
 def notch_box(text, units):
@@ -113,6 +125,14 @@ def main():
         if row >= ny:
             put(nx, row, OUTLINE)
 
+    # Spare clusters as 3 by 3 marks, pink where the cluster has flip-flops
+    spares = read_spares(text, units)
+    for x, y, flops in spares.values():
+        column, row = int(x / args.pixel), int(y / args.pixel)
+        for dx in range(-1, 2):
+            for dy in range(-1, 2):
+                put(column + dx, row + dy, SPARE_FLOPS if flops else SPARE_GATES)
+
     # Pins as 5 by 5 marks, drawn last so that they stand over the outline
     counts = {}
     for name, x, y in pins:
@@ -125,7 +145,7 @@ def main():
                 put(column + dx, row + dy, colour)
     write_png(args.out, pixels, width, height)
     summary = ", ".join(f"{group} {count}" for group, count in sorted(counts.items()))
-    print(f"{args.out}: {len(macros)} macros, {len(pins)} signal pins ({summary})")
+    print(f"{args.out}: {len(macros)} macros, {len(spares)} spare clusters, {len(pins)} signal pins ({summary})")
 
 
 if __name__ == "__main__":
