@@ -559,6 +559,45 @@ The densest load is the logic at the spine and hub. We take it at 3.5 W/mm², wh
 
 The first whole sign-off run on the routed block (run record signoff_first) gave 1.53% static drop (10.7 mV) at 278.6 mW on the workload, of which 226.5 mW are the macros, fed over the M9 straps as block pins. The flow's own analysis at placement, with the macro figures and 50 mW of logic spread over the placed cells at 0.70 V, gives 0.27% on VDD and 0.26% on VSS (run record place_channel14), an estimate that the workload's measured power will replace.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a gate-level fix found after tape-out costs metal masks only. A fix at the register level mostly inverts or gates a bit, selects between two values, compares two bits, adds a register or needs a constant, so each cluster holds the cells below, all RVT like most of the logic. Spare flip-flops are the design's own scan flop, which keeps a new register bit on the same timing and layout rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Used for
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating an enable, an AND or OR with an inverter
+   * - ``INVx1``
+     - 2
+     - inverting a bit, a select for the AND-OR
+   * - ``BUFx2``
+     - 1
+     - a long new net or a hold fix
+   * - ``AO22x1``, ``OA22x2``
+     - 1 each
+     - a two-way select, a set or clear term
+   * - ``XOR2x1``
+     - 1
+     - a compare or a parity bit
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants; the ``TIELOx1`` also ties the cluster's inputs
+   * - ``SDFHx1`` (clusters at every second grid point)
+     - 2
+     - a new register bit
+
+The clusters sit on a 30 um grid over the rows, so every point of the standard-cell area lies within about 21 um of a cluster on open rows. Grid points that fall on a macro or in the notch are dropped, and where a row point is still more than 40 um from every cluster (the channels between the banks and the rows along the notch), a cluster is added at that point. The flip-flops sit at every second grid point in both directions, 60 um apart, and a gap over 80 um gets two flops in its nearest cluster. The reach that a fix needs is 50 um to a spare of each gate kind and 100 um to a spare flip-flop, so legalization and a dropped grid point both leave room. With 137 clusters the spares are 1,718 cells and about 171 um² (1.2% of the cell area, 2% of the placed cells).
+
+The placement stage adds them after global placement and the scan stitch, so they join no chain. Every input of a cluster is on its own ``TIELOx1``, and every output is open. After legalization the spares are fixed in place, and the gates and tie nets are set ``dont_touch``, so that no repair resizes, buffers or removes them. The flip-flops are not set ``dont_touch``, because the tree builder stops on a flop that is, but their clock pins are tied low, so the tree leaves them out. The own clock check leaves out a register whose clock pin is driven only by a tie cell, and the area and power breakdown counts the spares as a class of their own.
+
+The spare check (``make check-spares``) reads the final DEF, finds every spare by its name (``spare_<cluster>_<kind>_<n>``), requires its inputs tied and its output open, measures the reach of each kind from points every 1 um along every fourth row line, and writes the spare map (``rpb_top.spares.csv`` among the hand-off views) with each spare's name, master, place and orientation. A metal-only fix takes the nearest free spare of the kind it needs from the map, moves its inputs from the tie net to the fix's nets and gives its output a net.
+
 Protocol models
 ---------------
 
