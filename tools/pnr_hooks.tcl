@@ -73,3 +73,9 @@ proc tool_tree_trial {options measure} {
 proc tool_repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Opens, dead ends and rings in the wiring, found by metal alone; returns the
+# count
+proc tool_check_wiring {} {
+  return [check_wiring -verbose]
+}
