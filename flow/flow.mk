@@ -105,6 +105,44 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	touch $@
 
+# Metal-only ECO
+# Applies the change file ECO_CHANGE through spare cells to the routed block,
+# in a folder of its own. It starts from the flow's final stage, or from the
+# routed folder ECO_FROM (which holds rpb_top.odb and its stamp). The release
+# never runs it.
+ECO_CHANGE ?=
+ECO_FROM ?=
+ifneq ($(filter eco,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_CHANGE)),)
+$(error eco: give the change file as ECO_CHANGE)
+endif
+endif
+ECO_DIR := $(BUILD)/eco
+ECO_START := $(or $(ECO_FROM),$(FINAL_DIR))
+ECO_START_STAMP := $(if $(ECO_FROM),$(wildcard $(ECO_FROM)/stamp.*),$(FINAL_STAMP))
+ECO_STAMP := $(call stamp_of,$(ECO_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings/cts.tcl \
+  flow/settings/detail.tcl flow/settings/eco.tcl flow/eco.tcl flow/eco_wires.py flow/corners.tcl flow/case_free.sdc \
+  flow/gds.py $(PNR_HOOKS) $(ECO_CHANGE),$(notdir $(ECO_START_STAMP)) $(PNR_VERSION) threads=$(PNR_THREADS))
+
+.PHONY: eco
+eco: $(ECO_STAMP)
+	@cat $(ECO_DIR)/eco.txt
+
+$(ECO_STAMP): $(ECO_START_STAMP) $(ECO_CHANGE)
+	@test -n "$(ECO_START_STAMP)" || { echo "eco: $(ECO_START) has no stamp of a finished stage"; exit 1; }
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	start=$$(date +%s); \
+	RPB_OUT=$(ECO_DIR) RPB_IN=$(ECO_START)/$(TOP).odb RPB_ECO_CHANGE=$(ECO_CHANGE) \
+	  RPB_SDC=$(FLOW_SDC) RPB_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
+	  $(call pnr_run,flow/eco.tcl,$(ECO_DIR)/eco.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
+	python3 flow/gds.py --def $(ECO_DIR)/$(TOP).def --out $(ECO_DIR)/$(TOP).gds --work $(ECO_DIR)/gds \
+	  > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }; \
+	echo "Run time with the GDS: $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/eco.txt
+	{ echo; python3 flow/eco_wires.py --start $(ECO_START)/$(TOP).def --final $(ECO_DIR)/$(TOP).def; } >> $(ECO_DIR)/eco.txt
+	touch $@
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_STAMP)
 	python3 checks/floorplan_check.py --def $(PLACE_DIR)/$(TOP).def \
