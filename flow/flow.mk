@@ -124,7 +124,7 @@ ECO_STAMP := $(call stamp_of,$(ECO_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_
   flow/settings/detail.tcl flow/settings/eco.tcl flow/eco.tcl flow/eco_wires.py flow/corners.tcl flow/case_free.sdc \
   flow/gds.py $(PNR_HOOKS) $(ECO_CHANGE),$(notdir $(ECO_START_STAMP)) $(PNR_VERSION) threads=$(PNR_THREADS))
 
-.PHONY: eco
+.PHONY: eco check-eco
 eco: $(ECO_STAMP)
 	@cat $(ECO_DIR)/eco.txt
 
@@ -142,6 +142,17 @@ $(ECO_STAMP): $(ECO_START_STAMP) $(ECO_CHANGE)
 	echo "Run time with the GDS: $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/eco.txt
 	{ echo; python3 flow/eco_wires.py --start $(ECO_START)/$(TOP).def --final $(ECO_DIR)/$(TOP).def; } >> $(ECO_DIR)/eco.txt
 	touch $@
+
+# The ECO's own sign-off: the frozen check against its start, and the rules
+# report on its layout. Neither is part of make signoff.
+ECO_SIGNOFF_CONFIG ?= signoff/eco_trial.toml
+
+check-eco:
+	@test -n "$(wildcard $(ECO_DIR)/stamp.*)" || { echo "eco: $(ECO_DIR) holds no finished ECO"; exit 1; }
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D start=$(ECO_START) --only frozen --out build/signoff/eco_frozen || status=1; \
+	$(MAKE) --no-print-directory check-rules RULES_DEF=$(ECO_DIR)/$(TOP).def RULES_REPORT=$(ECO_DIR)/rules_report.txt || status=1; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_STAMP)
