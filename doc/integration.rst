@@ -328,3 +328,44 @@ The views leave some things out, and the chip's analysis must allow for them:
 - Nothing models signal integrity. Coupling between the chip's wires on the reserved tracks and the block's wires on the tracks beside them was not analysed.
 - There is no power model. The block's power is the sign-off figure above, on the sustained workload.
 - The kit has no antenna rules, so the views carry no antenna data.
+
+Metal-only fixes
+----------------
+
+The block carries spare cells in its base layers, so that a late logic fix can be made in the metal and via masks alone. The spares stand in clusters on a regular grid over the standard-cell area. On the first routed build with spares (run ``spares``) there were 137 clusters, about 29 um apart in x and in y. Each cluster ``NNN`` holds cells named ``spare_NNN_<kind>_<k>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell (all ``_ASAP7_75t_R``)
+     - Per cluster on run ``spares``
+   * - ``nand2``, ``nor2``, ``inv``
+     - NAND2x1, NOR2x1, INVx1
+     - 2 each
+   * - ``buf``, ``ao22``, ``oa22``, ``xor2``
+     - BUFx2, AO22x1, OA22x2, XOR2x1
+     - 1 each
+   * - ``dff``
+     - SDFHx1, the design's scan flop
+     - 0 to 2 (74 in the block)
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - 1 each
+
+Every input of a cluster, the flops' D, SI, SE and CLK included, is tied to ``spare_NNN_tie``, the output of the cluster's TIELO cell, and every output is open. The gates and the tie nets are held with dont_touch, so that no repair sizes or removes them, and the flops are only fixed in place. Note that this build has no ``xnor2`` spare, so an XNOR must be made from an ``xor2`` and an ``inv``.
+
+The spare map in the hand-off views lists every spare as built, with its name, cell and place. A fix is planned on it: each new gate takes the nearest spare of its kind to the pins that it joins. A spare is free while its inputs are on its tie net, so after one fix the map still lists the spares that it used, and the next fix must be planned on the database, not on the map alone.
+
+We make a fix with ``make eco``, which reads a change file and the routed database. For example, the trial in run record eco_trial puts an inverter between the CTRL register's bit 0 and the admission unit::
+
+    change admit_invert
+    kind inv
+    input A u_regs.u_core.admit_enable$_SDFFE_PP1P_/QN
+    output Y rebuffer25862/A
+
+Each ``input`` line moves one input of the spare from the tie net to the net of the named driver pin (or the named net). Each ``output`` line gives the spare's output a new net, ``eco_<change>_<pin>``, and moves the named input pins onto it. The stage takes the nearest free spare within 50 um of the middle of those pins and stops if there is none. It then destroys the wires of exactly the nets that the change touched (the tie net, the source nets and the nets that lost a load) and routes them again incrementally. No cell is added, removed, moved or resized, and the stage stops if one was, if the router leaves a violation, or if the wiring has more faults than before.
+
+The router may still move the wires of other nets. On run eco_trial it also opened the four loops of M1 that the routed stage had left on three clock leaves (``clknet_leaf_3``, ``9`` and ``10`` of ``clk_core``), so six nets differ from the start in all, and those clock leaves must be timed again with the fix. A used flop needs its CLK on a clock leaf, which adds a load to that leaf and must be followed by the clock check.
+
+``make check-eco`` runs sign-off's frozen check on the result, with the base layers and the placement of the start kept, and our rules report on its layout. A fix that changes function also needs the RTL change as a patch and the equivalence of the new netlist with the patched RTL, which the trial does not have.
