@@ -383,3 +383,14 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 0 before the tree, 2 after
      - 0, and 0 in sign-off's DRC
      - 64,272
+   * - eco_trial (one spare inverter on the routed build with spares, runs/eco_trial.rst)
+     - the spare build's netlist, CTRL bit 0 inverted into the admission unit
+     - metal-only ECO to GDS, frozen check and sign-off slack PASS
+     - +31.0 (sign-off, all groups)
+     - 0
+     - +31.0
+     - not run
+     - fast +9.1 (sign-off, func and shift)
+     - not run
+     - 0 router violations
+     - unchanged, no cell added or moved
