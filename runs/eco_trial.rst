@@ -4,7 +4,9 @@ ECO trial eco_trial
 Run ``eco_trial`` is the first use of the metal-only ECO stage on a routed
 database with spare cells. Its start is the routed and final stages of run
 ``spares`` (final stage stamp 747c84fd71e32fa6), the first build of the flow
-with spare clusters, copied into our build folder. The change is
+with spare clusters, copied into our build folder. That build's final folder
+was later stamped again (0eeec129b21639f3) with the same database and DEF,
+byte for byte. The change is
 ``tests/cases/eco_admit_invert.txt``: a spare inverter between the CTRL
 register's bit 0 (``admit_enable``) and the admission unit, so that the bit
 becomes a stop bit while its readback and its scan path stay as they are. It
