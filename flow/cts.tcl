@@ -334,6 +334,7 @@ set ::clock_tree_built 1
 read_modes
 
 estimate_parasitics -placement
+port_references
 report_clock_skew -digits 1 > $out/skew_tree.txt
 # Hold goes first too, since setup repair otherwise strings buffers on the
 # ends that miss hold

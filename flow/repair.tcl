@@ -15,34 +15,22 @@ proc repair_all_nets {{slew_margin 0}} {
 # smallest delay cell that takes it to the aim, in front of that one pin,
 # unless the end's setup slack can't pay the cell's slow-corner delay. Cells
 # are given as {master fast_ps slow_ps}, fastest first.
-# Ends that an input port reaches count hold_port_extra less, since
-# sign-off times the port's input delay from its reference register's early
-# clock arrival and this timer from a later one.
 proc hold_ends {scenes margin} {
-  global hold_port_extra
   set worst [dict create]
   set report [file tempfile path]
   close $report
   foreach scene $scenes {
-    foreach {from extra} [list {} 0 [all_inputs] $hold_port_extra] {
-      if {$from eq ""} {
-        report_checks -path_delay min -scenes $scene -format end -group_path_count 1000000 \
-          -endpoint_path_count 1 -slack_max $margin > $path
-      } else {
-        report_checks -path_delay min -scenes $scene -from $from -format end -group_path_count 1000000 \
-          -endpoint_path_count 1 -slack_max [expr {$margin + $extra}] > $path
-      }
-      set report [open $path]
-      foreach line [split [read $report] "\n"] {
-        if {[regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
-          set slack [expr {$slack - $extra}]
-          if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-            dict set worst $pin $slack
-          }
+    report_checks -path_delay min -scenes $scene -format end -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $margin > $path
+    set report [open $path]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
+        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+          dict set worst $pin $slack
         }
       }
-      close $report
     }
+    close $report
   }
   file delete $path
   return $worst

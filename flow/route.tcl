@@ -85,6 +85,7 @@ foreach {layers adjustment} $route_layer_adjustments {
 }
 global_route -allow_congestion -verbose -congestion_report_file $out/congestion_first.rpt
 estimate_parasitics -global_routing
+port_references
 
 # Repair on global routes, then route again
 repair_all_nets
@@ -134,6 +135,7 @@ if {[info procs tool_time_extracted] ne ""} {
   write_spef $out/routed.spef
   read_spef $out/routed.spef
 }
+port_references
 
 # Early SRAM clock pins
 # The chains are aimed before routing, and once routed the macros' arrivals
@@ -329,6 +331,7 @@ if {[info procs tool_time_extracted] ne ""} {
 } else {
   read_spef $out/rpb_top.spef
 }
+port_references
 source $flow_dir/report.tcl
 foreach scene {slow fast shift_slow shift_fast} {
   report_checks -path_delay min -scenes $scene -format end -group_path_count 3 -digits 1 >> $out/hold.txt

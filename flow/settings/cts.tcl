@@ -80,12 +80,4 @@ set hold_delay_cells {
 set hold_delay_rounds 6
 set hold_setup_reserve 20
 set hold_scenes {fast shift_fast}
-
-# Hold kept in hand at ends that an input port reaches, on top of each
-# stage's margin. The input delays count from a reference register's clock,
-# which sign-off takes at its early arrival with the derate and this timer
-# later: on closing run closure_d sign-off read ack_handle[5] into
-# u_drain.ack_handle_q[5] at -4.0 ps at FF, where the flow's timer gave
-# +13.2 ps on the same extraction (reference at 190.1 against 207.4 ps).
-set hold_port_extra 18
 set cts_setup_margin 0
