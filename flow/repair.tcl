@@ -14,26 +14,61 @@ proc repair_all_nets {{slew_margin 0}} {
 # delay cell does. Each end under the margin at the fast corner gets the
 # smallest delay cell that takes it to the aim, in front of that one pin,
 # unless the end's setup slack can't pay the cell's slow-corner delay. Cells
-# are given as {master fast_ps slow_ps}, fastest first.
+# are given as {master fast_ps slow_ps}, fastest first. The ends of each class
+# in hold_class_extras count its extra less.
 proc hold_ends {scenes margin} {
+  global hold_class_extras
   set worst [dict create]
   set report [file tempfile path]
   close $report
   foreach scene $scenes {
-    report_checks -path_delay min -scenes $scene -format end -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max $margin > $path
-    set report [open $path]
-    foreach line [split [read $report] "\n"] {
-      if {[regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
-        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-          dict set worst $pin $slack
+    foreach {class extra} [concat all 0 $hold_class_extras] {
+      report_checks -path_delay min -scenes $scene {*}[hold_class_paths $class] -format end \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max [expr {$margin + $extra}] > $path
+      set report [open $path]
+      foreach line [split [read $report] "\n"] {
+        if {[regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin slack]} {
+          set slack [expr {$slack - $extra}]
+          if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+            dict set worst $pin $slack
+          }
         }
       }
+      close $report
     }
-    close $report
   }
   file delete $path
   return $worst
+}
+
+# Path options that pick out a class of hold ends
+proc hold_class_paths {class} {
+  switch -- $class {
+    all {
+      return {}
+    }
+    macro_inputs {
+      set pins {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+      return [list -to [get_pins $pins]]
+    }
+    fabric_to_core {
+      return [list -from [all_registers -clock clk_fab -clock_pins] -to [all_registers -clock clk_core -data_pins]]
+    }
+    core_to_fabric {
+      return [list -from [all_registers -clock clk_core -clock_pins] -to [all_registers -clock clk_fab -data_pins]]
+    }
+  }
+  error "hold: no class of ends named $class"
 }
 
 proc insert_hold_delays {scenes margin aim cells setup_reserve} {

@@ -71,8 +71,12 @@ set cts_hold_margin 0
 # delay at the slow corner in ps, at the pin load of one register. The
 # platform bars them with its other weak cells, and only the hold step takes
 # them. An end gets one when its setup slack keeps the reserve as well.
+# BUFx2 gives about the hold of an HB2 for two thirds of its slow-corner
+# delay, which the reset input into its synchronizer needs: on trial h1 an
+# HB2 there left that end 50.3 ps of setup at SS under its 1 ns bound.
 set hold_delay_cells {
   {HB1xp67_ASAP7_75t_R 9 30}
+  {BUFx2_ASAP7_75t_R 14 33}
   {HB2xp67_ASAP7_75t_R 15 50}
   {HB3xp67_ASAP7_75t_R 22 75}
   {HB4xp67_ASAP7_75t_R 30 100}
@@ -80,4 +84,16 @@ set hold_delay_cells {
 set hold_delay_rounds 6
 set hold_setup_reserve 20
 set hold_scenes {fast shift_fast}
+
+# Hold kept in hand by class of end, in ps on top of each stage's margin.
+# The flow's extraction puts these ends' hold at FF above sign-off's more than
+# elsewhere: on closing run closure_e, over the ends under 25 ps, by 7.1 ps at
+# the 99th percentile and 8.6 ps at most at the SRAM inputs, and by 9.5 ps at
+# most from the fabric into the core registers, which shift times as one
+# clock. The other direction had no end under 25 ps and takes the same.
+set hold_class_extras {
+  macro_inputs 5
+  fabric_to_core 6
+  core_to_fabric 6
+}
 set cts_setup_margin 0

@@ -23,12 +23,15 @@ set detail_rc_rules rcx_patterns.rules
 set detail_via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # Hold margins on the extracted wires: the routed repair mends the ends that
-# miss, and delay cells then take every end to the margin. Sign-off's hold at
-# FF read 1.1 ps below this timer's on closure_c, and its figure must stay at
-# 9 ps or more. On trial t19 the last route took the flow's worst end from
-# the 11 ps margin to 10.8 ps.
+# miss, and delay cells then take every end to the margin. The flow's
+# extraction reads hold at FF above sign-off's: on closure_e by a median
+# 1.4 ps at D pins and 0.7 ps at scan inputs, and by 3.4 ps at the 99th
+# percentile, over the ends under 25 ps. Sign-off's figure must stay at 9 ps
+# or more, and on trial t19 the last route took the flow's worst end from
+# the 11 ps margin to 10.8 ps. The SRAM inputs and the crossings keep more
+# (hold_class_extras).
 set detail_routed_repair_hold_margin 0
-set detail_routed_hold_margin 12
+set detail_routed_hold_margin 14
 
 # Slew margin in percent of the last repair, on extracted wires. Without it
 # sign-off found one pin 6% over the limit at the slow corner.
