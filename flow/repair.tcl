@@ -71,6 +71,31 @@ proc hold_class_paths {class} {
   error "hold: no class of ends named $class"
 }
 
+# The delay cell that drives this pin alone, or nothing
+proc hold_delay_in_front {name} {
+  set block [ord::get_db_block]
+  set at [string last / $name]
+  set inst_name [string range $name 0 [expr {$at - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set net [[$inst findITerm [string range $name [expr {$at + 1}] end]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match hold_delay* [$driver getName]]} {
+      return $driver
+    }
+  }
+  return ""
+}
+
 proc insert_hold_delays {scenes margin aim cells setup_reserve} {
   set added 0
   set skipped 0
@@ -86,7 +111,37 @@ proc insert_hold_delays {scenes margin aim cells setup_reserve} {
     if {![string is double -strict $setup]} {
       set setup ""
     }
+
+    # A delay cell that an earlier stage put in front of the pin is swapped
+    # for a larger one where that suffices, since two small cells cost more
+    # setup than one of their joint delay.
+    set previous [hold_delay_in_front $name]
+    set held_fast 0
+    set held_slow 0
+    if {$previous ne ""} {
+      set index [lsearch -index 0 $cells [[$previous getMaster] getName]]
+      if {$index < 0} {
+        set previous ""
+      } else {
+        lassign [lindex $cells $index] - held_fast held_slow
+      }
+    }
     set choice ""
+    set swap ""
+    foreach cell $cells {
+      lassign $cell master fast slow
+      if {$previous ne "" && $fast > $held_fast && $fast >= $need + $held_fast} {
+        if {$setup eq "" || $setup + $held_slow >= $slow + $setup_reserve} {
+          set swap $master
+        }
+        break
+      }
+    }
+    if {$swap ne ""} {
+      replace_cell [get_cells [$previous getName]] $swap
+      incr added
+      continue
+    }
     foreach cell $cells {
       lassign $cell master fast slow
       if {$setup ne "" && $setup < $slow + $setup_reserve} {

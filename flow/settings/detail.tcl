@@ -4,8 +4,11 @@
 # closure_c, sign-off's extraction read the ends' hold at FF a median 0.6 ps
 # below the global routes' estimate, and 1 in 100 more than 6.4 ps (scan
 # inputs), 7.3 ps (D pins) or 10.5 ps (SRAM pins) below it, at most 13.9 ps.
-# The ends that fall under the routed margin are mended after routing.
-set detail_hold_margin 12
+# The ends that fall under the routed margin are mended after routing. The
+# margin equals the routed one, so that an end gets one cell of the delay it
+# needs here: on trial h2, at 12 ps, the reset input into its synchronizer
+# took an HB1 here and a second one after routing, 60 ps at SS.
+set detail_hold_margin 14
 
 set detail_bottom_layer M2
 set detail_top_layer M7
