@@ -519,7 +519,7 @@ Scan
 
 Flops are swapped for scan flops after the floorplan and stitched by location after global placement into 12 chains whose lengths are within 10% of each other. With about 22,400 flops that is about 1,870 a chain, and a stitch by location can split them to within one flop. A chain load takes about 19 us at 100 MHz. A lockup latch joins the fabric flops to their chain, and no chain ends on a synchronizer's first stage. The kit's scan flop has only an inverted output, so the chains invert along their length.
 
-Once the clock tree is built, each chain is put in clock-leaf order. A scan input's hold check leaves little room: the launching flop's clock-to-output is about 35 ps at FF, the hold time 5 to 12 ps and the hold uncertainty 8 ps, so a hop into a flop whose leaf is clocked 10 to 15 ps later misses the 12 ps that the flow keeps. With the stitch's order, 15,774 of the 22,641 hops changed leaf, and the hold repair put a buffer on 10,382 scan inputs. The tree stage therefore regroups each chain's core flops into runs on one leaf, a run ending where the next flop of its leaf lies more than 20 um away, and orders the runs by their flops' mean place in the old order. A chain keeps its flops, its lockup latch and both ends, so the balance and the synchronizer rule still hold. On closure_c's tree this left 1,780 leaf changes and 219 scan inputs under 12 ps, for about 40% more scan wire (runs/hold_recovery.rst).
+Once the clock tree is built, each chain is put in clock-leaf order. A scan input's hold check leaves little room: the launching flop's clock-to-output is about 35 ps at FF, the hold time 5 to 12 ps and the hold uncertainty 8 ps, so a hop into a flop whose leaf is clocked 10 to 15 ps later misses the 14 ps that the flow keeps. With the stitch's order, 15,774 of the 22,641 hops changed leaf, and the hold repair put a buffer on 10,382 scan inputs. The tree stage therefore regroups each chain's core flops into runs on one leaf, a run ending where the next flop of its leaf lies more than 20 um away, and orders the runs by their flops' mean place in the old order. A chain keeps its flops, its lockup latch and both ends, so the balance and the synchronizer rule still hold. On closure_c's tree this left 1,780 leaf changes and 219 scan inputs under 12 ps, for about 40% more scan wire (runs/hold_recovery.rst).
 
 Scan-enable distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~

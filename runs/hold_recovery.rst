@@ -87,7 +87,9 @@ Changes
   miss. Sign-off read hold at FF 1.1 ps below the flow's extracted timing on
   closure_c. Ends that an input port reaches keep 18 ps more, since sign-off
   times the ports' input delays from an earlier clock arrival than the
-  flow's timer (``runs/signoff_closure_d.rst``).
+  flow's timer (``runs/signoff_closure_d.rst``). That 18 ps was later
+  replaced by port references per scene and margins by class of end
+  (``runs/hold_correlation.rst``).
 * Hold is mended before each setup repair as well as after it, since setup
   repair otherwise buffers the ends that miss hold.
 * The scan-enable tree builder took each load where global placement left

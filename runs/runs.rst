@@ -383,3 +383,36 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 0 before the tree, 2 after
      - 0, and 0 in sign-off's DRC
      - 64,272
+   * - h1 (closure_e's placement, port delays from each scene's reference register, no 18 ps at ports)
+     - 71,021 cells, frozen RTL and outline
+     - GDS, no sign-off (runs/hold_correlation.rst)
+     - +47.3 / +245.9 (flow's timer, extracted)
+     - 0
+     - +47.3
+     - +34.8
+     - fast +11.7 (flow)
+     - 1 after the tree
+     - 0 router violations
+     - 14,879 of cells
+   * - h2 (h1 with routed hold margin 14 ps, more at SRAM inputs and clock crossings, BUFx2 for hold)
+     - 71,021 cells, frozen RTL and outline
+     - GDS and sign-off's slack check, PASS (runs/hold_correlation.rst)
+     - +23.3 (sign-off, all groups) / +258.6 (clk_fab, flow)
+     - 0
+     - +23.3
+     - +33.1
+     - slow +30.1, fast +9.6 (sign-off, func and shift alike); +13.6 (flow)
+     - 1 after the tree
+     - 0 router violations
+     - 14,898 of cells
+   * - h3 (h2 with the global-route hold margin at 14 ps and delay cells swapped rather than stacked)
+     - 71,021 cells, frozen RTL and outline
+     - GDS and sign-off's slack check, PASS (runs/hold_correlation.rst)
+     - +30.7 (sign-off, all groups) / +322.2 (clk_fab, flow)
+     - 0
+     - +30.7
+     - +61.8
+     - slow +29.1, fast +9.4 (sign-off, func and shift alike); +14.0 (flow)
+     - 1 after the tree
+     - 0 router violations
+     - 14,980 of cells
