@@ -63,9 +63,9 @@ proc read_modes {{modes {func shift case_free}}} {
 
 # Port budgets per corner
 # After the tree the SDC counts each port delay from the register nearest the
-# mean clock arrival. The helper picks one register for every scene at once,
-# and when the SDC is read, which in the routing stage is before any wire is
-# known. On closing run closure_e its pick was clocked 18 ps after the mean at
+# mean clock arrival. at_mean_arrival picks one register for every scene at
+# once, and when the SDC is read, which in the routing stage is before any
+# wire is known. On closing run closure_e its pick was clocked 18 ps after the mean at
 # FF. Sign-off picks the register nearest the mean at each corner on the
 # extracted wires. The calls that name a reference pin are kept as read, and
 # port_references gives every min delay the pick of the mode's fast scene and

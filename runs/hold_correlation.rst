@@ -23,7 +23,7 @@ After the tree the SDC counts every port delay from the clock pin of one
 register near the mean clock arrival (``at_mean_arrival``). Sign-off picks
 that register at each corner in a session of its own, on its extraction. The
 flow read the SDC once at the start of the routing stage, before any wire was
-extracted, and the helper then picks one register for all scenes at once. On
+extracted, and at_mean_arrival then picks one register for all scenes at once. On
 closure_e it picked ``u_place.stage_data[1605]``, which on the extracted wires
 is clocked 18 ps after the mean at FF. For ``ack_handle[5]`` into
 ``u_drain.ack_handle_q[5]`` that gave:
