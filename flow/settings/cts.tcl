@@ -60,6 +60,12 @@ set cts_macro_lag 20
 # apart than this many um
 set cts_scan_reach 20
 
+# The runs of a chain follow a short tour. A hop into a leaf clocked more than
+# the window later (ps at SS on the placement estimate) is priced as this
+# many um more per ps.
+set cts_scan_clock_window 0
+set cts_scan_late_cost 10
+
 # Hold at both corners. An end that misses gets one delay cell that takes it
 # to the global-route stage's margin, and ends that meet wait for the better
 # estimate there. On trial t15, mending the misses to 0 ps here left 696 ends
