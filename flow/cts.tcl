@@ -231,10 +231,34 @@ foreach entry $macro_pins {
 }
 
 set buffer_master [$db findMaster $cts_macro_buffer]
+set tap_master [$db findMaster $cts_macro_tap_buffer]
 set micron [$block getDbUnitsPerMicron]
-set index 0
-foreach entry $macro_pins {
-  lassign $entry pin root
+
+# Chains that start on one tree net share a tap buffer there. On closing run
+# closure_e up to seven chains hung on one trunk net, and their inputs made
+# the latest register 8.4 ps later on the placement estimate.
+set macro_taps [dict create]
+proc hang_chain {pin tree_net tx ty spacing master prefix} {
+  global macro_taps tap_master
+  set block [ord::get_db_block]
+  if {[dict exists $macro_taps [$tree_net getName]]} {
+    set tap_net [dict get $macro_taps [$tree_net getName]]
+    return [build_chain $pin $tap_net $tx $ty $spacing $master $prefix]
+  }
+  set tap [odb::dbInst_create $block $tap_master "${prefix}_tap"]
+  $tap setLocation [expr {int($tx)}] [expr {int($ty)}]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "${prefix}_tap_net"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $tree_net
+  [$tap findITerm Y] connect $tap_net
+  return [concat [list $tap $tap_net] [build_chain $pin $tap_net $tx $ty $spacing $master $prefix]]
+}
+
+proc hang_macro {pin root index pass} {
+  global target_by_root leaves_by_root tree_buffers buffer_master micron db macro_taps
+  global cts_macro_lag cts_macro_levels cts_macro_spacing cts_macro_max_slew cts_macro_chain_buffers cts_macro_spacings
+  set block [ord::get_db_block]
   set target [expr {[dict get $target_by_root $root] + $cts_macro_lag}]
   lassign [$pin getAvgXY] found x y
   set best_distance -1
@@ -263,7 +287,7 @@ foreach entry $macro_pins {
       break
     }
     lassign [$tree_driver getAvgXY] found tx ty
-    set chain [build_chain $pin $tree_net $tx $ty $cts_macro_spacing $buffer_master "clkmacro_${index}_try"]
+    set chain [hang_chain $pin $tree_net $tx $ty $cts_macro_spacing $buffer_master "clkmacro_${index}_try"]
     estimate_parasitics -placement
     set arrival [arrival_at $pin]
     set slew [get_property [get_pins [pin_name $pin]] slew_max]
@@ -290,7 +314,7 @@ foreach entry $macro_pins {
   foreach master_name $cts_macro_chain_buffers {
     set master [$db findMaster $master_name]
     foreach spacing $cts_macro_spacings {
-      set chain [build_chain $pin $tree_net $tx $ty $spacing $master "clkmacro_${index}_try"]
+      set chain [hang_chain $pin $tree_net $tx $ty $spacing $master "clkmacro_${index}_try"]
       estimate_parasitics -placement
       set trial [arrival_at $pin]
       set slew [get_property [get_pins [pin_name $pin]] slew_max]
@@ -302,16 +326,54 @@ foreach entry $macro_pins {
       }
     }
   }
-  set chain [build_chain $pin $tree_net $tx $ty $best_spacing $best_master "clkmacro_$index"]
+  set name "clkmacro_$index"
+  if {$pass == 1} {
+    set name "clkmacro_${index}_aim"
+  }
+  set chain [hang_chain $pin $tree_net $tx $ty $best_spacing $best_master $name]
   foreach {buffer net} $chain {
     set_dont_touch [get_cells [$buffer getName]]
   }
+  if {[string match *_tap [[lindex $chain 0] getName]]} {
+    dict set macro_taps [$tree_net getName] [lindex $chain 1]
+    set chain [lrange $chain 2 end]
+  }
   estimate_parasitics -placement
-  puts [format "cts: %s on %s through %d %s, %.1f um, arrives at %.1f ps against %.1f, slew %.1f ps" \
-    [[$pin getInst] getName] [$tree_net getName] [expr {[llength $chain] / 2}] [$best_master getName] \
+  puts [format "cts: pass %d: %s on %s through %d %s, %.1f um, arrives at %.1f ps against %.1f, slew %.1f ps" \
+    $pass [[$pin getInst] getName] [$tree_net getName] [expr {[llength $chain] / 2}] [$best_master getName] \
     [expr {(abs($tx - $x) + abs($ty - $y)) / double($micron)}] $arrival $target \
     [get_property [get_pins [pin_name $pin]] slew_max]]
+  return $chain
+}
+
+# The chains are aimed twice, the second time with every other chain and tap
+# in place, since each chain loads the nets that the others start from.
+set chains [dict create]
+set index 0
+foreach entry $macro_pins {
+  lassign $entry pin root
+  dict set chains $index [hang_macro $pin $root $index 1]
   incr index
+}
+set index 0
+foreach entry $macro_pins {
+  lassign $entry pin root
+  foreach {buffer net} [dict get $chains $index] {
+    unset_dont_touch [get_cells [$buffer getName]]
+  }
+  remove_chain $pin [dict get $chains $index]
+  dict set chains $index [hang_macro $pin $root $index 2]
+  incr index
+}
+
+# Taps that the second aim left without a chain
+dict for {tree_net tap_net} $macro_taps {
+  if {[llength [$tap_net getITerms]] < 2} {
+    set tap [[driver_of $tap_net] getInst]
+    unset_dont_touch [get_cells [$tap getName]]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+  }
 }
 global_connect
 detailed_placement

@@ -50,6 +50,9 @@ set cts_macro_chain_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
 set cts_macro_spacings {30 40 55 70}
 set cts_macro_max_slew 75
 
+# Every chain from one tree net starts at a tap of this size there
+set cts_macro_tap_buffer BUFx16f_ASAP7_75t_SL
+
 # The chains are aimed this much after the registers' mean arrival. Routed on
 # M6 and M7 their wires come out faster than the placement estimate prices
 # them: with 10 ps the macros arrived 14 ps ahead of the registers on average
