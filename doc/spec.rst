@@ -512,14 +512,18 @@ The core tree serves about 20,000 to 22,500 register sinks and the 22 macros, an
 
 Clock gates (ICGx1, test enable on ``scan_en``) sit on the delay line, the hub and FIFO registers, the bitmap rows and the counters.
 
-The tree's leaves aim at a slew of 75 ps at the register clock pins at SS, under a quarter of the 320 ps limit; sign-off judges the slew at the register clock pins at TT against 60 ps. At the libraries' own pace of 37.5 ps that aim, not the cluster size, bounded how many registers a leaf drove (23 on average), and the tree needed a level more. The tree builder prices every clock wire at M6's resistance, but the leaves route on the lower layers, so after the first detailed route the route stage takes each leaf whose slowest register clock pin is over 66 ps at SS on the extracted wires: the registers more than 30 um from its driver go onto a buffer of their own, the driver goes one size up, and hold is repaired again. On closing run closure_b one leaf with four such strays read 64.8 ps at TT (runs/signoff_closure_b.rst); on closing run closure_c the route stage treated 8 leaves and sign-off read 50.2 ps, and on closure_e it treated none and sign-off read 51.9 ps. The tree itself is the earliest of three candidate settings, each built on the placement and taken back, and the SRAMs hang on the register tree by buffer chains aimed 20 ps after the registers' mean arrival, since their long chains route faster than the placement estimate prices them. On closing run closure_c (runs/signoff_closure_c.rst) the latest sink arrived at 321.8 ps at SS, and on closure_e (runs/signoff_closure_e.rst), with the same tree, at 332.4 ps. The margin depends on the placement as well: before the candidate settings, the same settings left 2.6 and 9.9 ps on two other placements of the trials (runs/closure_trials.rst), where the builder ran the trunk's inner nets at slow edges. The part that every latest sink shares is a clock gate with a tree of two levels below it, about 100 ps.
+The tree's leaves aim at a slew of 75 ps at the register clock pins at SS, under a quarter of the 320 ps limit; sign-off judges the slew at the register clock pins at TT against 60 ps. At the libraries' own pace of 37.5 ps that aim, not the cluster size, bounded how many registers a leaf drove (23 on average), and the tree needed a level more. The tree builder prices every clock wire at M6's resistance, but the leaves route on the lower layers, so after the first detailed route the route stage takes each leaf whose slowest register clock pin is over 66 ps at SS on the extracted wires: the registers more than 30 um from its driver go onto a buffer of their own, the driver goes one size up, and hold is repaired again. On closing run closure_b one leaf with four such strays read 64.8 ps at TT (runs/signoff_closure_b.rst); on closing run closure_c the route stage treated 8 leaves and sign-off read 50.2 ps, and on closure_e it treated none and sign-off read 51.9 ps. The tree itself is the earliest of three candidate settings, each built on the placement and taken back, and the SRAMs hang on the register tree by buffer chains aimed 20 ps after the registers' mean arrival, since their long chains route faster than the placement estimate prices them.
+
+Every chain that starts on a given tree net does so from one BUFx16f tap beside that net's driver, so the trunk sees one extra input however many SRAMs hang there. The chains are aimed twice, the second time with every other chain and tap in place, because each chain slows the net that the others start from. Without taps, closing run closure_e had up to seven chains on one trunk net. There the latest register arrived at 331.5 ps and bank 2 half 1's SRAM, whose aim the later chains had moved from 326.5 to 334.8 ps on the placement estimate, at 332.4 ps. On closing run closure_c (runs/signoff_closure_c.rst) the latest sink had arrived at 321.8 ps at SS. With taps, trial tour_t2 on closure_e's placement gave 324.1 ps of insertion and 54.7 ps of skew at SS, its SRAMs within 269.4 to 324.1 ps (runs/scan_tour.rst). The margin depends on the placement as well: before the candidate settings, the same settings left 2.6 and 9.9 ps on two other placements of the trials (runs/closure_trials.rst), where the builder ran the trunk's inner nets at slow edges. The part that every latest sink shares is a clock gate with a tree of two levels below it, about 100 ps.
 
 Scan
 ~~~~
 
 Flops are swapped for scan flops after the floorplan and stitched by location after global placement into 12 chains whose lengths are within 10% of each other. With about 22,400 flops that is about 1,870 a chain, and a stitch by location can split them to within one flop. A chain load takes about 19 us at 100 MHz. A lockup latch joins the fabric flops to their chain, and no chain ends on a synchronizer's first stage. The kit's scan flop has only an inverted output, so the chains invert along their length.
 
-Once the clock tree is built, each chain is put in clock-leaf order. A scan input's hold check leaves little room: the launching flop's clock-to-output is about 35 ps at FF, the hold time 5 to 12 ps and the hold uncertainty 8 ps, so a hop into a flop whose leaf is clocked 10 to 15 ps later misses the 12 ps that the flow keeps. With the stitch's order, 15,774 of the 22,641 hops changed leaf, and the hold repair put a buffer on 10,382 scan inputs. The tree stage therefore regroups each chain's core flops into runs on one leaf, a run ending where the next flop of its leaf lies more than 20 um away, and orders the runs by their flops' mean place in the old order. A chain keeps its flops, its lockup latch and both ends, so the balance and the synchronizer rule still hold. On closure_c's tree this left 1,780 leaf changes and 219 scan inputs under 12 ps, for about 40% more scan wire (runs/hold_recovery.rst).
+Once the clock tree is built, each chain is put in clock-leaf order. A scan input's hold check leaves little room: the launching flop's clock-to-output is about 35 ps at FF, the hold time 5 to 12 ps and the hold uncertainty 8 ps, so a hop into a flop whose leaf is clocked 10 to 15 ps later misses the 12 ps that the flow keeps. With the stitch's order, 15,774 of the 22,641 hops changed leaf, and the hold repair put a buffer on 10,382 scan inputs. The tree stage therefore regroups each chain's core flops into runs on one leaf, a run ending where the next flop of its leaf lies more than 20 um away. A chain keeps its flops, its lockup latch and both ends, so the balance and the synchronizer rule still hold. On closure_c's tree this left 1,780 leaf changes and 219 scan inputs under 12 ps (runs/hold_recovery.rst).
+
+The runs of a chain then follow a short tour from its first core flop to its last flop. The tour takes the nearest run next, entered at whichever end is nearer, and is then shortened by reversing stretches of runs and by moving one to three runs elsewhere, either way round, until neither gains. A run is only ever reversed as a whole, so the leaf changes stay as few. A hop into a leaf clocked later than the one it leaves costs 10 um per ps of the difference at SS, because with almost no wire between the two flops such a hop misses the hold margin at FF. For example, a chain that leaves a run on a leaf clocked at 305 ps can step to a run 30 um away on a 300 ps leaf at a cost of 30 um, or to one 10 um away on a 308 ps leaf at a cost of 40 um, and the tour takes the first. Ordering the runs by their flops' mean place in the old order had taken scan wire from 78.3 mm (the stitch by location) to 112.7 mm on closing run closure_e. With the tour, trial tour_t2 on the same placement had 63.8 mm and 1,718 leaf changes, and 424 hold cells on scan inputs against closure_e's 367 (runs/scan_tour.rst).
 
 Scan-enable distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~

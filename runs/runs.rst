@@ -383,3 +383,25 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 0 before the tree, 2 after
      - 0, and 0 in sign-off's DRC
      - 64,272
+   * - tour_t1 (closure_e, scan runs in a short tour)
+     - 71,021 cells, frozen RTL and outline
+     - detailed route (runs/scan_tour.rst)
+     - +65.2 / +349.8 (flow's timer, extracted)
+     - 0
+     - +42.5
+     - +38.6 (after the tree)
+     - +11.9 (flow, FF)
+     - 0 before the tree, 1 after
+     - 0 router violations
+     - 64,752 (flow's last report)
+   * - tour_t2 (tour_t1 with SRAM clock taps)
+     - 71,021 cells, frozen RTL and outline
+     - GDS, own clock and scan checks, sign-off's clocks check (runs/scan_tour.rst)
+     - +80.3 / +348.6 (flow's timer, extracted)
+     - 0
+     - +25.4
+     - +48.1 (after the tree)
+     - +12.0 (flow, FF)
+     - 0 before the tree, 1 after
+     - 0 router violations
+     - 64,776 (flow's last report)

@@ -179,11 +179,12 @@ not analysed. Not tried in this release: margins of their own for the SRAM
 pins and the crossings, as the input ports now have.
 
 Insertion. The latest sink is the clock pin of
-``u_buffer.g_bank[5].g_half[0]``'s macro at 332.4 ps; trial t17 read
-324.9 ps on the same tree, and closure_c 321.8 ps. The SRAMs' clock chains
-are aimed on the placement and trimmed after the first detailed route, and
-this run's hold cells beside the banks moved that route; the cause was not
-analysed further.
+``u_buffer.g_bank[2].g_half[1]``'s macro at 332.4 ps, and the latest
+register is at 331.5 ps. The clock check's line names the earliest sink
+first, ``u_buffer.g_bank[5].g_half[0]``'s macro at 278.1 ps. Trial t17 read
+324.9 ps on the same tree, and closure_c 321.8 ps. The cause, the SRAM
+clock chains' load on the register tree's trunk nets, is given in
+``runs/scan_tour.rst``.
 
 Logic power. The hold work removed 3.3 mW; the rest of the logic's power is
 the flip-flops' clock pins and the data buses' wires, and three attempts at
