@@ -396,7 +396,7 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 64,752 (flow's last report)
    * - tour_t2 (tour_t1 with SRAM clock taps)
      - 71,021 cells, frozen RTL and outline
-     - GDS, own clock and scan checks, sign-off's clocks check (runs/scan_tour.rst)
+     - GDS, own clock and scan checks passed (runs/scan_tour.rst)
      - +80.3 / +348.6 (flow's timer, extracted)
      - 0
      - +25.4

@@ -172,8 +172,12 @@ half 0 on ``tour_t2``: 307.6 ps at the buffer's output, 324.1 ps at the
 pin). Keeping it on M6 and M7 was not tried.
 
 The SRAMs now arrive later than the registers that write them, and hold
-cells into SRAM pins went from 361 to 705. The chains still aim 20 ps after
+cells into SRAM pins went from 361 to 705. Sign-off's timing reports,
+written by its clocks check on ``tour_t2``, give hold at FF of +6.1 ps in
+func and shift at ``u_buffer.g_bank[3].g_half[0]``'s ``wd_in[230]`` (+8.4
+and +7.5 ps on closure_e), and setup at SS of +33.5 ps (+39.6 ps). The chains still aim 20 ps after
 the registers' mean, a lag chosen before the taps, and a smaller lag was
 not tried. The scan inputs took 57 more hold cells than on closure_e.
-Sign-off was not run on ``tour_t2`` beyond the checks listed in the run
-table.
+Of sign-off, only the clocks check was started on ``tour_t2``, and its
+verdict was not in when this record was written. The slack, electrical and
+other checks were not run.
