@@ -50,6 +50,9 @@ set cts_macro_chain_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
 set cts_macro_spacings {30 40 55 70}
 set cts_macro_max_slew 75
 
+# Every chain from one tree net starts at a tap of this size there
+set cts_macro_tap_buffer BUFx16f_ASAP7_75t_SL
+
 # The chains are aimed this much after the registers' mean arrival. Routed on
 # M6 and M7 their wires come out faster than the placement estimate prices
 # them: with 10 ps the macros arrived 14 ps ahead of the registers on average
@@ -59,6 +62,12 @@ set cts_macro_lag 20
 # Scan chains are taken in clock-leaf order, in runs of flops no farther
 # apart than this many um
 set cts_scan_reach 20
+
+# The runs of a chain follow a short tour. A hop into a leaf clocked more than
+# the window later (ps at SS on the placement estimate) is priced as this
+# many um more per ps.
+set cts_scan_clock_window 0
+set cts_scan_late_cost 10
 
 # Hold at both corners. An end that misses gets one delay cell that takes it
 # to the global-route stage's margin, and ends that meet wait for the better
