@@ -383,6 +383,17 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 0 before the tree, 2 after
      - 0, and 0 in sign-off's DRC
      - 64,272
+   * - spares (closure_e's netlist and floorplan with the spare stage, runs/spares_trial.rst)
+     - 71,021 cells, frozen RTL and outline
+     - GDS, own checks and seven sign-off checks PASS
+     - +50.6 / +337.2 (flow's timer, extracted)
+     - 0
+     - +35.0
+     - not run
+     - slow +27.8 (flow)
+     - not run
+     - 0 router violations
+     - 14,938.9 of cells and 170.8 of spares
    * - eco_trial (one spare inverter on the routed build with spares, runs/eco_trial.rst)
      - the spare build's netlist, CTRL bit 0 inverted into the admission unit
      - metal-only ECO to GDS, frozen check and sign-off slack PASS
