@@ -29,6 +29,14 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 check_placement
+
+# The router keeps the first route's congestion markers in the database and
+# writes them into the next report when the next route stores none, so they
+# are dropped here and the report holds the second route's alone.
+set block [ord::get_db_block]
+foreach category [$block getMarkerCategories] {
+  odb::dbMarkerCategory_destroy $category
+}
 global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
 write_guides $out/rpb_top.guide
 
