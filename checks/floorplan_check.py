@@ -332,7 +332,9 @@ def main():
         if members and config["scan_first_stage"] in members[-1]:
             chain_faults.append(f"chain {index} ends on {members[-1]}")
         chains.append(len(members))
-    scan_flops = sum(1 for entry in components.values() if entry["master"].startswith("SDF"))
+    # Spare flops (spare_<cluster>_dff_<n>) have their scan pins tied and join no chain
+    scan_flops = sum(1 for name, entry in components.items()
+                     if entry["master"].startswith("SDF") and not re.match(r"spare_\d+_", name))
     if sum(chains) != scan_flops:
         chain_faults.append(f"{scan_flops - sum(chains)} of {scan_flops} scan flops in no chain")
     if len(chains) == count and min(chains) > 0:
