@@ -129,6 +129,46 @@ must (``make eco ... BUILD=build/eco_case``, exit status 2)::
 
     Error: eco.tcl, 362 eco: change far_invert: no free inv spare within 50 um of (330.0, 268.4) um
 
+On closing run closure_f
+------------------------
+
+The same change was then made once on the release candidate, the final
+database of closing run closure_f (commit c262f5e), from a checkout of its
+own at commit d666a1f whose build folder holds only the ECO::
+
+    make eco ECO_CHANGE=tests/cases/eco_admit_invert.txt ECO_FROM=<closure_f's build>/rpb/final
+    make check-eco ECO_FROM=<closure_f's build>/rpb/final
+
+The pins of the change have the same names in that database, since its
+placement stage wrote the same netlist as run ``spares``. The stage took the
+same spare, rerouted three nets with 0 router violations, and took 76 s to its
+report and 111 s with the GDS. The router also changed the wires of twelve
+nets it was not asked to touch, five clock leaves among them:
+
+.. code-block:: text
+
+   admit_invert         inv    spare_073_inv_0        INVx1_ASAP7_75t_R        132.624   163.890       2.7
+   Nets whose wires were destroyed and routed again: 3
+   rebuffer25862/A                                           116.7           65.1          145.3          167.4
+   u_regs.u_core.admit_enable$_SDFFE_PP1P_/QN                116.7           65.1           39.4           35.4
+   Block: setup 53.7 ps at the slow corner (53.7 before), hold 13.8 ps at the fast corner (13.8 before)
+   Nets whose wires differ from the start: 15
+
+Sign-off's frozen check, from ``signoff/eco_trial.toml`` with its own
+``--out``, kept the base layers and the placement and passed in 413 s, and
+our rules report passed on the ECO's layout:
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 413 s
+   base_layers: 0 changes; placement: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=15
+   RULES PASS
+
+Sign-off's slack was not run on this ECO build. The change is not in the
+release: ``make signoff`` never runs the ECO stage, and the release's layout
+is closure_f's final database as routed.
+
 Not checked
 -----------
 
