@@ -596,7 +596,7 @@ The base layers carry spare cells, so that a gate-level fix found after tape-out
      - 2
      - a new register bit
 
-The clusters sit on a 30 um grid over the rows, so every point of the standard-cell area lies within about 21 um of a cluster on open rows. Grid points that fall on a macro or in the notch are dropped, and where a row point is still more than 40 um from every cluster (the channels between the banks and the rows along the notch), a cluster is added at that point. The flip-flops sit at every second grid point in both directions, 60 um apart, and a gap over 80 um gets two flops in its nearest cluster. The reach that a fix needs is 50 um to a spare of each gate kind and 100 um to a spare flip-flop, so legalization and a dropped grid point both leave room. With 137 clusters the spares are 1,718 cells and about 171 um² (1.2% of the cell area, 2% of the placed cells).
+The clusters sit on a 30 um grid over the rows, so every point of the standard-cell area lies within about 21 um of a cluster on open rows. Grid points that fall on a macro or in the notch are dropped, and where a row point is still more than 40 um from every cluster (the channels between the banks and the rows along the notch), a cluster is added at that point. The flip-flops sit at every second grid point in both directions, 60 um apart, and a gap over 80 um gets two flops in its nearest cluster. The reach that a fix needs is 50 um to a spare of each gate kind and 100 um to a spare flip-flop, so legalization and a dropped grid point both leave room. On closing run closure_f the 137 clusters hold 1,718 cells and 170.8 um², 1.15% of the other cells' area and 1.89% of the 90,991 placed cells, and the farthest row point lies 25.8 um from a spare of each gate kind and 68.7 um from a spare flip-flop.
 
 The placement stage adds them after global placement and the scan stitch, so they join no chain. Every input of a cluster is on its own ``TIELOx1``, and every output is open. After legalization the spares are fixed in place, and the gates and tie nets are set ``dont_touch``, so that no repair resizes, buffers or removes them. The flip-flops are not set ``dont_touch``, because the tree builder stops on a flop that is, but their clock pins are tied low, so the tree leaves them out. The own clock check leaves out a register whose clock pin is driven only by a tie cell, and the area and power breakdown counts the spares as a class of their own.
 
