@@ -279,10 +279,24 @@ def trace_clocks(design, clocks):
             if output is not None:
                 pending.append(output)
 
-    # A register that the trace misses would leave its clock buffers among the logic
-    missed = sorted(name for name, (master, _) in design.instances.items()
-                    if name not in reached and design.cells.get(master) is not None
-                    and design.cells[master].sequential())
+    # A register that the trace misses would leave its clock buffers among the
+    # logic. Spare flops, whose clock pins only a tie cell drives, stay off the tree.
+    def tied_off(name):
+        pins = design.instances[name][1]
+        nets = [pins.get(pin) for pin in design.cell(name).clock_pins()]
+        drivers = [design.drivers.get(net) for net in nets if net is not None]
+        if not nets or len(drivers) != len(nets):
+            return False
+        sources = [design.cell(driver) for driver, _ in drivers]
+        return all(source is not None and source.outputs() and not source.inputs() for source in sources)
+
+    registers = sorted(name for name, (master, _) in design.instances.items()
+                       if name not in reached and design.cells.get(master) is not None
+                       and design.cells[master].sequential())
+    tied = [name for name in registers if tied_off(name)]
+    if tied:
+        ends["register clock pins tied off (spare flops)"] += len(tied)
+    missed = [name for name in registers if name not in tied]
     if missed:
         raise Fault(f"clock trace: {len(missed)} registers are not reached from {', '.join(clocks)}, "
                     f"such as {missed[0]}")
