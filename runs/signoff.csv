@@ -3,16 +3,16 @@ rpb,bench_cycles,21150
 rpb,bench_drain_permille,986
 rpb,bench_land_permille,989
 rpb,bench_place_latency_cycles,8
-rpb,cell_area_um2,14891.9
+rpb,cell_area_um2,15047.5
 rpb,core_area_um2,164358
 rpb,die_area_um2,166130
 rpb,excepted_endpoints,122
 rpb,exceptions,10
-rpb,hold_slack_ns,0.007492
+rpb,hold_slack_ns,0.01163
 rpb,max_delays_ns,1
 rpb,period_ns,1
-rpb,power_mw,275.048
-rpb,setup_slack_ns,0.039582
+rpb,power_mw,274.034
+rpb,setup_slack_ns,0.045128
 rpb,synth_cells,71021
 rpb,timed_endpoints,102203
-rpb,wire_length_um,1.88657e+06
+rpb,wire_length_um,1.82208e+06
