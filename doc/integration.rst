@@ -3,7 +3,7 @@ Molecule-RPB integration notes
 
 Molecule-RPB is delivered as one hard block, ``rpb_top``, an L-shaped ASAP7 macro whose upper-right notch holds the RDMA transport. The chip carries two of them, one per 400GbE port. Each has its own transport in its notch and its own flash back end below its bottom edge. What the block does at its ports is specified in the Molecule-RPB interface, and how it works inside is in the Molecule-RPB specification. These notes give what the chip team needs to place the block, clock it, power it and time it.
 
-The figures below come from the closing run closure_e (the frozen RTL of commit cfdf3f1 on the frozen outline, flow of commit 355ff44), recorded in run record signoff_closure_e, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes, and release 1.1 is the release run on its build.
+The figures below come from the closing run closure_f (the frozen RTL of commit cfdf3f1 on the frozen outline, flow of commit c262f5e), recorded in run record signoff_closure_f, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes, and it is the first closing run with spare cells (section Metal-only fixes).
 
 Outline and notch
 -----------------
@@ -26,7 +26,7 @@ The block's origin is the lower-left corner of its bounding box, which is also t
    * - core (rows, rails and straps)
      - (1.08, 1.08) to (463.644, 356.40), and rows stop 1.08 um short of the notch
    * - utilization of the L (closing run)
-     - 47.2%, from 64,272 um² of cells and macros
+     - 47.3%, from 64,428 um² of cells, spares and macros
 
 The notch is a placement and routing blockage on every layer of the block. The transport fills it, and its own pins face the block's pins on the notch's two inner edges. The outline was frozen at RTL freeze and will not change.
 
@@ -134,33 +134,33 @@ The port budgets below count from the mean clock arrival at the block's register
      - Spread over all clock pins (ps)
    * - ``clk_core``
      - SS, 0.63 V, 100 C
-     - 288.1
-     - 332.4
-     - 54.3
+     - 284.5
+     - 323.3
+     - 44.1
    * - ``clk_core``
      - TT, 0.70 V
-     - 232.2
-     - 269.0
-     - 54.9
+     - 224.1
+     - 253.0
+     - 32.3
    * - ``clk_core``
      - FF, 0.77 V, 0 C
-     - 204.3
-     - 239.8
-     - 59.5
+     - 192.9
+     - 222.2
+     - 39.8
    * - ``clk_fab``
      - SS
-     - 58.4
-     - 64.5
+     - 58.5
+     - 64.6
      - 4.1
    * - ``clk_fab``
      - TT
-     - 43.9
-     - 48.6
+     - 44.0
+     - 48.7
      - 3.4
    * - ``clk_fab``
      - FF
-     - 36.6
-     - 40.6
+     - 36.7
+     - 40.7
      - 3.1
 
 The ``clk_core`` tree serves 22,605 clock pins (registers and the 22 SRAMs), and the ``clk_fab`` tree 71. Both trees route their trunks on M6 and M7, on the block's own tracks. The figures are the routed block's, and the chip should balance to these rather than to an abstract taken before routing.
@@ -272,9 +272,9 @@ The 135 straps from x = 2.128 to 276.560 run the full height, from y = 1.04 to 3
 
 Each strap is centred on the middle open M7 track of its group of four (x ≡ 0.080 mod 0.256 in block coordinates), so on the R0 placement grid above the straps of both slices have the same phase on the chip's grid. The block has no M8 straps. Its M8 holds only the pads of the via stacks that join the M1 and M2 rails and the SRAMs' M4 supply pins to the straps, so the chip routes no M8 over the block.
 
-The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.39% (9.76 mV at the typical 0.70 V) on the worst rail, at 275.0 mW on the sustained workload, of which 226.1 mW are the SRAMs (closing run). That leaves the chip 1.11%, or 7.7 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
+The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.55% (10.9 mV at the typical 0.70 V) on the worst rail, VSS, at 274.0 mW on the sustained workload, of which 226.0 mW are the SRAMs (closing run). That leaves the chip 0.95%, or 6.6 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
 
-That drop matters. The block draws about 393 mA a rail, about 3.5 mA a strap. By the kit's extraction value for M9 (8.9 ohm a micron at 40 nm width), an 0.8 um strap has about 0.45 ohm a micron, so a full-height strap fed only at its two ends would drop about 3.5 mA x 0.45 x 355 / 8 = 69 mV at its middle. Fed every s um along its length it drops about 9.9 uA/um x 0.45 ohm/um x s² / 8, which is 0.2 mV at s = 20 um and 1.4 mV at s = 50 um. The chip should therefore feed every strap along its length from above M9, for example with straps or bumps on the Pad layer crossing the block's straps every few tens of microns.
+That drop matters. The block draws about 391 mA a rail, about 3.5 mA a strap. By the kit's extraction value for M9 (8.9 ohm a micron at 40 nm width), an 0.8 um strap has about 0.45 ohm a micron, so a full-height strap fed only at its two ends would drop about 3.5 mA x 0.45 x 355 / 8 = 69 mV at its middle. Fed every s um along its length it drops about 9.9 uA/um x 0.45 ohm/um x s² / 8, which is 0.2 mV at s = 20 um and 1.4 mV at s = 50 um. The chip should therefore feed every strap along its length from above M9, for example with straps or bumps on the Pad layer crossing the block's straps every few tens of microns.
 
 Scan
 ----

@@ -460,3 +460,25 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 0 before the tree, 1 after
      - 0 router violations
      - 64,776 (flow's last report)
+   * - closure_f (closing run: spares, port references and hold margins by class, scan tour, SRAM clock taps)
+     - 71,021 cells, frozen RTL and outline
+     - GDS and a whole sign-off run, SIGNOFF PASS (runs/signoff_closure_f.rst)
+     - +45.1 (sign-off, all groups) / +244.1 (clk_fab, flow)
+     - 0
+     - +45.1
+     - +87.6 (make grt at commit dda5115, same placement)
+     - slow +25.8, fast +11.6 (sign-off, func and shift alike)
+     - 0 at global route (dda5115)
+     - 0, and 0 in sign-off's DRC
+     - 64,428 (14,876.7 of cells, 170.8 of spares)
+   * - eco_trial on closure_f (one spare inverter on closing run closure_f's database, runs/eco_trial.rst)
+     - closure_f's netlist, CTRL bit 0 inverted into the admission unit
+     - metal-only ECO to GDS, frozen check PASS
+     - +53.7 (flow's timer, extracted, unchanged by the ECO)
+     - 0
+     - +53.7
+     - not run
+     - fast +13.8 (flow)
+     - not run
+     - 0 router violations
+     - unchanged, no cell added or moved
