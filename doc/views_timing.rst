@@ -111,7 +111,7 @@ The model check
 
 The figures of the model must equal the block's within **3 ps**. A port that is missing from either side, a corner whose files are missing, or a session that did not finish fails the check. Paths that end on a ``set_max_delay`` or cross between the two clocks are printed as ``INFO`` and not judged, for the reason given above. The check also prints each clock pin's capacitance and the model's insertion delay at zero input slew, beside the earliest and latest clock arrival at the block's registers.
 
-Results on the routed database of closing run closure_e (runs/signoff_closure_e.rst), 1,438 ports, 1,334 input figures and 1,354 output figures for each side:
+Results on the routed database of closing run closure_f (runs/signoff_closure_f.rst), 1,438 ports, 1,334 input figures and 1,354 output figures for each side:
 
 .. list-table::
    :header-rows: 1
@@ -125,31 +125,31 @@ Results on the routed database of closing run closure_e (runs/signoff_closure_e.
      - clk_fab pin, model insertion
      - Verdict
    * - SS
-     - -0.71 ps
-     - +0.01 ps
-     - +1.14 ps
+     - -0.69 ps
+     - -0.01 ps
+     - +1.09 ps
      - -0.56 ps
-     - 2.50 fF, 247.0 to 307.2 ps
-     - 5.66 fF, 38.1 to 44.1 ps
+     - 2.50 fF, 242.7 to 298.4 ps
+     - 5.70 fF, 38.1 to 44.1 ps
      - PASS
    * - TT
-     - -0.53 ps
-     - +0.01 ps
-     - +0.56 ps
-     - -0.35 ps
-     - 2.69 fF, 195.7 to 250.1 ps
-     - 5.85 fF, 30.8 to 35.7 ps
+     - -0.51 ps
+     - -0.01 ps
+     - +0.53 ps
+     - -0.34 ps
+     - 2.69 fF, 193.8 to 234.8 ps
+     - 5.89 fF, 30.7 to 35.7 ps
      - PASS
    * - FF
-     - -0.58 ps
-     - +0.01 ps
-     - +0.49 ps
-     - -0.33 ps
-     - 2.99 fF, 165.6 to 223.9 ps
-     - 6.15 fF, 27.0 to 31.3 ps
+     - -0.57 ps
+     - -0.01 ps
+     - +0.46 ps
+     - -0.28 ps
+     - 2.99 fF, 163.2 to 207.1 ps
+     - 6.19 fF, 27.0 to 31.3 ps
      - PASS
 
-Each difference is the worst of its column, model minus block. The block's registers see clk_core between 234.6 and 322.6 ps at SS, against the model's 247.0 to 307.2 ps at its clock pin.
+Each difference is the worst of its column, model minus block. The block's registers see clk_core between 230.6 and 313.4 ps at SS, against the model's 242.7 to 298.4 ps at its clock pin.
 
 ``make check-model-case`` runs the check on ``tests/cases/checks/model_bad.v``, a block of four flops, with a model whose ``data_in`` setup arc was moved 20 ps late by hand. The check must report ``FAIL SS input setup data_in rise`` (it reads 20.0 ps) and ``MODEL FAIL``, and it must also fail when the FF model is missing. The case needs no routed database.
 
