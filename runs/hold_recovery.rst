@@ -60,7 +60,7 @@ logic, 812 into SRAM pins and 657 into output ports. Synthesis can take the
 inversion into the logic that follows while every register keeps its RTL
 polarity (``tools/README.rst``); that removed 1,201 inverters. A register
 that stores its complement would remove the rest along the pipelines, and
-eqcheck proves such a netlist, but sign-off's RTL check pairs registers by
+The equivalence checker proves such a netlist, but sign-off's RTL check pairs registers by
 name at the same polarity and fails every complemented register and every
 register that reads one (20,098 of 22,279 in that trial), so register
 polarity stays fixed.
