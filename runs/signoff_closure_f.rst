@@ -214,3 +214,17 @@ Failed or not checked
   not counted on this run (39 on trial h3).
 - The ECO trial on this database is recorded in ``runs/eco_trial.rst``.
   Sign-off's slack, clocks and routing checks were not run on the ECO build.
+
+Release run
+-----------
+
+``signoff run signoff/rpb.toml --release -j 8`` on this run's build, in the
+same checkout at commit 77fedd5 (which holds the recorded figures), gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS rpb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check's 19 figures within 2% of ``runs/signoff.csv`` and
+nothing open. It ran alongside the rerun of the timing views, on the same
+build, which it does not read.
