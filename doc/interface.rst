@@ -110,7 +110,7 @@ Credits and publish reports
      - One-cycle pulse: one more descriptor may be sent. Credits count read ids.
    * - ``flow_rnr``
      - out
-     - Receiver not ready: high while the free segments are below ``FLOOR``, and while the core is in reset.
+     - Receiver not ready: high while the free segments are below ``FLOOR`` or ``CTRL.RNR_FORCE`` is 1, and while the core is in reset.
    * - ``flow_pub_valid``
      - out
      - One-cycle pulse: the read with tag ``flow_pub_tag`` is live, and its RDMA read may be sent.
@@ -124,7 +124,9 @@ Credits and publish reports
      - out
      - QP of the freed slot, valid with ``flow_slot_free``.
 
-The transport starts with no credits, and spends one per descriptor. After a core reset the block sends ``READS`` credits, one per cycle. After that it sends one credit for each read id that comes back to the pool, and one for each malformed descriptor. While the free segments are below ``FLOOR``, credits that are due are held back, and each held credit counts once in ``CREDITS_HELD``. Held credits are sent, one per cycle, once the free segments reach ``FLOOR`` again.
+The transport starts with no credits, and spends one per descriptor. After a core reset the block sends ``READS`` credits, one per cycle. After that it sends one credit for each read id that comes back to the pool, and one for each malformed descriptor. While the free segments are below ``FLOOR``, credits that are due are held back, and each held credit counts once in ``CREDITS_HELD``. ``CTRL.RNR_FORCE`` holds credits in the same way: while it is 1 the block acts as if the free segments were below ``FLOOR``. Held credits are sent, one per cycle, once ``RNR_FORCE`` is 0 and the free segments are at or above ``FLOOR``. The first of them goes out in the cycle in which ``flow_rnr`` falls, and ``flow_credit`` is never high in a cycle in which ``flow_rnr`` is high. A credit that is held again before it was sent still counts only once. Holding credits changes nothing else. Descriptors are still taken and granted, so the transport can spend the credits that it already has, and placement, drain and acknowledges go on as before.
+
+A write of ``FLOOR`` or ``CTRL`` acts on the credits after a fixed number of core cycles. Let the write reach the core registers in core cycle w. The register holds the new value from cycle w + 1, and ``flow_rnr`` and ``STATUS`` bit 24 show the new state from cycle w + 2. A credit decided in cycle w, against the old value, can still go out in cycle w + 1. If the write raises ``flow_rnr``, no credit goes out from cycle w + 2 until ``flow_rnr`` falls again. If it lowers ``flow_rnr`` and credits are held, the first one goes out in cycle w + 2. For example, a write of 0x3 to ``CTRL`` that reaches the core in cycle 100 may be followed by one last credit in cycle 101, and ``flow_rnr`` is high from cycle 102. The acknowledge takes at least two fabric cycles to cross back to the slave, so the new state is in place before the write completes on the bus, and a ``STATUS`` read that follows it shows bit 24 as set.
 
 Responses
 ---------
@@ -257,13 +259,13 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
    * - 0x000
      - ``ID``
      - RO
-     - 0x52504201
-     - Block identifier and version.
+     - 0x52504202
+     - Block identifier. Bits 31:8 hold "RPB" in ASCII and bits 7:0 the revision (see Revisions).
    * - 0x004
      - ``CTRL``
      - RW
      - 0x1
-     - Bit 0 ``ADMIT_EN``. While it is 0 no descriptor is granted, and the queue holds and fills.
+     - Bit 0 ``ADMIT_EN``. While it is 0 no descriptor is granted, and the queue holds and fills. Bit 1 ``RNR_FORCE``, reset 0. While it is 1 credits are held and ``flow_rnr`` is high, as below ``FLOOR`` (see Credits and publish reports). A write sets both bits.
    * - 0x008
      - ``FLOOR``
      - RW
@@ -333,7 +335,7 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
      - acknowledges ignored
    * - 10
      - ``CREDITS_HELD``
-     - credits held back by the floor
+     - credits held back by the floor or ``RNR_FORCE``
    * - 11
      - ``SLOT_STALLS``
      - cycles in which the queue head waited for a QP slot
@@ -390,3 +392,27 @@ Requests that meet
      - The fifth waits at the queue head for a slot and blocks the descriptor behind it. Nothing is lost.
    * - back-to-back descriptors for one QP
      - Each sees the previous grant's slot reservation, so they take different slots.
+   * - a write of ``CTRL`` or ``FLOOR`` while credits fall due
+     - A credit decided in the write's cycle w, against the old value, can still go out in cycle w + 1. From cycle w + 2 on, ``flow_credit`` and ``flow_rnr`` follow the new value.
+   * - a core reset while ``RNR_FORCE`` is 1 or credits are held
+     - The held credits are dropped with the rest of the state, ``RNR_FORCE`` and ``FLOOR`` return to 0, and the block sends ``READS`` credits after the reset.
+
+Revisions
+---------
+
+The block's function has changed once since the first release. The transport and the back end see the same ports in every revision, and firmware tells the revisions apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Function
+   * - 1.0, 1.1, 1.2
+     - 0x52504201
+     - as on this page, without ``CTRL.RNR_FORCE``. ``CTRL`` bit 1 reads as 0, and a write to it has no effect.
+   * - 1.3
+     - 0x52504202
+     - adds ``CTRL.RNR_FORCE``, so that firmware can hold the transport's credits before a core reset or a change of ``FLOOR``
+
+Firmware written for release 1.2 keeps working on release 1.3 only if it writes ``CTRL`` bit 1 as 0.
