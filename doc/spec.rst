@@ -124,6 +124,8 @@ The transport sends the RDMA read only after the publish report, so no response 
 
 Credits are read ids. After a core reset we send ``READS`` credits, one per cycle, and afterwards one for each read id that returns to the pool and one for each malformed descriptor. While the free segments are below ``FLOOR``, due credits are held back and counted, and ``flow_rnr`` is high.
 
+``CTRL.RNR_FORCE`` is a floor that no free count reaches. The credit unit ORs it into the same below-floor term as the ``FLOOR`` compare, so while it is 1 the credits are held and counted exactly as below the floor, and the rest of the block runs on. Firmware sets it to stop new credits to the transport before a core reset or a change of ``FLOOR`` (Molecule-RPB integration notes, section Quiescing the transport). The below-floor term is registered as ``flow_rnr``, and the credit pulse is a register decided against the same term, so no credit goes out in a cycle in which ``flow_rnr`` is high. A write of either register therefore reaches the ports on one path, whose cycle counts are given in the Molecule-RPB interface, section Credits and publish reports.
+
 Response match
 ~~~~~~~~~~~~~~
 
@@ -652,3 +654,5 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit cfdf3f1, after the first whole pass through layout and sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+
+The RTL has been changed once since the freeze, for release 1.3, in the commit that adds ``RNR_FORCE``. The reason was a change request from firmware, which must quiesce the transport before a core reset or a change of ``FLOOR`` without dropping descriptors, and must tell the two revisions apart. The change adds the ``RNR_FORCE`` flag at ``CTRL`` bit 1 to the credit unit's floor term and raises the revision byte of ``ID`` from 0x01 to 0x02. Nothing else of the function changed. The base layers were kept, and the change was made in the metal layers alone through the spare cells (section Spare cells).
