@@ -294,6 +294,21 @@ The block relies on its neighbours for a few rules that it cannot check. They ar
 - The transport does not reuse a PSN range on a QP while responses from its last use can still arrive (section Descriptors).
 - The back end acknowledges each read exactly once, no earlier than the cycle of its last beat, and after a core reset it drops every read that it had not acknowledged (sections Drain, and Clocks and resets).
 
+Quiescing the transport
+-----------------------
+
+Before a core reset or a change of ``FLOOR``, firmware can stop the credits to the transport and let the reads in flight finish, so that no descriptor is lost. This needs ``CTRL.RNR_FORCE``, which release 1.3 added. Firmware tells the revisions apart by ``ID``, which reads 0x52504202 on release 1.3 and 0x52504201 on releases 1.0 to 1.2 (Molecule-RPB interface, section Revisions). Bits 31:8 read "RPB" in both, and bits 7:0 give the revision. On an older block the sequence below cannot work, because ``CTRL`` bit 1 is not held there.
+
+A write of ``CTRL`` sets ``ADMIT_EN`` and ``RNR_FORCE`` together, so firmware writes 0x3 to set ``RNR_FORCE`` and 0x1 to clear it. ``ADMIT_EN`` must stay 1 throughout, because a descriptor that waits in the queue is lost in a core reset, and ``STATUS`` does not show the queue. The sequence is:
+
+1. Write 0x3 to ``CTRL``. When the write completes on the bus, ``flow_rnr`` is already high and no more credits go out. ``STATUS`` bit 24 then reads 1.
+2. Stop the transport from sending descriptors, or wait until it has spent the credits that it holds. The block cannot see those credits, so firmware must learn this from the transport. Descriptors that arrive in the meantime are taken and granted as usual, and their reads complete.
+3. Read ``STATUS`` until bits 22:16, the read ids in use, are 0. A read id comes back only after its read has drained, been acknowledged and had its segments freed, and at least 16 cycles after the read retired, so at that point no read is left in the block and bits 8:0 read 256. A read that the back end never acknowledges keeps its id, and the count never reaches 0.
+4. Assert ``rst_core_n`` for at least its minimum length, or write the new ``FLOOR``.
+5. After a change of ``FLOOR``, write 0x1 to ``CTRL``. The held credits go out, one per cycle, as soon as the free segments are at or above the new ``FLOOR``. Each of them has counted once in ``CREDITS_HELD``.
+
+After a core reset there is nothing to clear. The reset returns ``RNR_FORCE`` to 0 with the other core registers (``FLOOR`` to 0 and ``ADMIT_EN`` to 1), and the block drops the held credits and owes the transport ``READS`` credits again. It sends them one per cycle from the cycle after its ports open, a few core cycles after ``rst_core_n`` rises. That is earlier than firmware can reach any core register, so firmware cannot hold back the first of them. If firmware sets ``RNR_FORCE`` again straight after the reset, the credits that have not gone out by the time the write arrives are held and counted in ``CREDITS_HELD``, and they follow when the bit is cleared. The transport must therefore clear its own credit count while the core is in reset and be ready for credits when the reset ends, and firmware that uses a floor must write ``FLOOR`` again after every core reset.
+
 Hand-off views
 --------------
 
