@@ -133,13 +133,15 @@ class Read:
 class Model:
     def __init__(self, reads=READS, floor=0, admit_enable=True):
         self.reads_max = reads
+        self.reset()
         self.floor = floor
         self.admit_enable = admit_enable
-        self.reset()
 
     # core reset
 
     def reset(self):
+        self.floor = 0
+        self.admit_enable = True
         self.free = [set(range(SEGMENTS_PER_BANK)) for _ in range(BANKS)]
         self.start_bank = 0
         self.reads = {}

@@ -146,3 +146,17 @@ def test_floor_holds_credits():
         model.take_beat(0)
     model.ack(0, cycle=0)
     assert model.take_credits() == 64
+
+
+def test_core_reset_returns_the_registers():
+    model = Model(reads=48, floor=256, admit_enable=False)
+    model.descriptor(Descriptor(tag=1, qp=1, psn=0, length=64, pmtu_code=0))
+    model.admit_enable = True
+    model.admit()
+    assert model.rnr
+    assert model.take_credits() == 0
+
+    model.reset()
+    assert (model.floor, model.admit_enable) == (0, True)
+    assert model.reads == {}
+    assert model.take_credits() == 48
