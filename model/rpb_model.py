@@ -131,17 +131,19 @@ class Read:
 
 
 class Model:
-    def __init__(self, reads=READS, floor=0, admit_enable=True):
+    def __init__(self, reads=READS, floor=0, admit_enable=True, rnr_force=False):
         self.reads_max = reads
         self.reset()
         self.floor = floor
         self.admit_enable = admit_enable
+        self.rnr_force = rnr_force
 
     # core reset
 
     def reset(self):
         self.floor = 0
         self.admit_enable = True
+        self.rnr_force = False
         self.free = [set(range(SEGMENTS_PER_BANK)) for _ in range(BANKS)]
         self.start_bank = 0
         self.reads = {}
@@ -308,10 +310,10 @@ class Model:
 
     @property
     def rnr(self):
-        return self.free_segments < self.floor
+        return self.rnr_force or self.free_segments < self.floor
 
     def take_credits(self):
-        """Credits sent now on flow_credit, one a cycle. Below the floor they are held and counted once."""
+        """Credits sent now on flow_credit, one a cycle. While flow_rnr is high they are held and counted once."""
         if self.rnr:
             self.counters["CREDITS_HELD"] += self.credits_due - self.credits_held
             self.credits_held = self.credits_due

@@ -149,7 +149,7 @@ def test_floor_holds_credits():
 
 
 def test_core_reset_returns_the_registers():
-    model = Model(reads=48, floor=256, admit_enable=False)
+    model = Model(reads=48, floor=256, admit_enable=False, rnr_force=True)
     model.descriptor(Descriptor(tag=1, qp=1, psn=0, length=64, pmtu_code=0))
     model.admit_enable = True
     model.admit()
@@ -157,6 +157,56 @@ def test_core_reset_returns_the_registers():
     assert model.take_credits() == 0
 
     model.reset()
-    assert (model.floor, model.admit_enable) == (0, True)
+    assert (model.floor, model.admit_enable, model.rnr_force) == (0, True, False)
     assert model.reads == {}
     assert model.take_credits() == 48
+
+
+def test_rnr_force_holds_credits():
+    model = Model(reads=48, rnr_force=True)
+    assert model.rnr
+    assert model.take_credits() == 0
+    assert model.take_credits() == 0
+    assert model.counters["CREDITS_HELD"] == 48
+
+    # admission goes on, and a dropped descriptor's credit is held as well
+    model.descriptor(Descriptor(tag=1, qp=2, psn=0, length=64, pmtu_code=0))
+    model.descriptor(Descriptor(tag=2, qp=2, psn=0, length=0, pmtu_code=0))
+    assert model.published == [1]
+    assert model.take_credits() == 0
+    assert model.counters["CREDITS_HELD"] == 49
+
+    model.rnr_force = False
+    assert not model.rnr
+    assert model.take_credits() == 49
+    assert model.take_credits() == 0
+    assert model.counters["CREDITS_HELD"] == 49
+
+
+def test_rnr_force_and_floor_together():
+    model = Model(floor=255, rnr_force=True)
+    model.descriptor(Descriptor(tag=1, qp=1, psn=0, length=1024, pmtu_code=4))
+    assert model.free_segments == 254
+    assert model.take_credits() == 0
+    assert model.counters["CREDITS_HELD"] == 64
+
+    # clearing the bit below the floor releases nothing
+    model.rnr_force = False
+    assert model.rnr
+    assert model.take_credits() == 0
+
+    # back above the floor, the bit alone still holds them
+    model.rnr_force = True
+    model.packet(Packet(1, 0, ONLY, beats(16)))
+    for _ in range(16):
+        model.take_beat(0)
+    assert model.ack(0, cycle=0)
+    model.advance(16)
+    assert model.free_segments == 256
+    assert model.rnr
+    assert model.take_credits() == 0
+    assert model.counters["CREDITS_HELD"] == 65
+
+    model.rnr_force = False
+    assert model.take_credits() == 65
+    assert model.counters["CREDITS_HELD"] == 65
