@@ -655,4 +655,4 @@ RTL freeze
 
 The RTL was frozen at commit cfdf3f1, after the first whole pass through layout and sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
 
-The RTL has been changed once since the freeze, for release 1.3, in the commit that adds ``RNR_FORCE``. The reason was a change request from firmware, which must quiesce the transport before a core reset or a change of ``FLOOR`` without dropping descriptors, and must tell the two revisions apart. The change adds the ``RNR_FORCE`` flag at ``CTRL`` bit 1 to the credit unit's floor term and raises the revision byte of ``ID`` from 0x01 to 0x02. Nothing else of the function changed. The base layers were kept, and the change was made in the metal layers alone through the spare cells (section Spare cells).
+The RTL has been changed once since the freeze, for release 1.3. The reason was a change request from firmware, which must quiesce the transport before a core reset or a change of ``FLOOR`` without dropping descriptors, and must tell the two revisions apart. The change adds the ``RNR_FORCE`` flag at ``CTRL`` bit 1 to the credit unit's floor term and raises the revision byte of ``ID`` from 0x01 to 0x02. Nothing else of the function changed. Because release 1.2's base layers are kept, ``rtl/`` and ``tb/`` stay as they were frozen, so that make rebuilds release 1.2's layout, and the change is a patch in ``eco/`` (``rtl.patch``, and ``bench.patch`` for the testbench) that make applies to a copy. The layout takes it in the metal layers alone, through the spare cells (section Spare cells), by the gate-level change in ``eco/release_1_3.eco``.
