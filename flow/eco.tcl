@@ -39,7 +39,9 @@ if {[info procs tool_check_wiring] ne ""} {
 
 # Change file
 # A change names a spare kind, the net or driver pin that each of the
-# spare's inputs joins, and the input pins that its output takes over.
+# spare's inputs joins, and the input pins that its output takes over. It may
+# name the spare itself. Its output net is eco_NAME_PIN, which any change may
+# name as an input, so that a loop through a new register can be written.
 set changes {}
 set change ""
 set number 0
@@ -56,10 +58,13 @@ foreach line [split [read $file] "\n"] {
       if {$change ne ""} {
         lappend changes $change
       }
-      set change [dict create name [lindex $words 1] kind "" inputs {} outputs {}]
+      set change [dict create name [lindex $words 1] kind "" spare "" inputs {} outputs {}]
     }
     kind {
       dict set change kind [lindex $words 1]
+    }
+    spare {
+      dict set change spare [lindex $words 1]
     }
     input {
       if {[llength $words] != 3} {
@@ -68,8 +73,8 @@ foreach line [split [read $file] "\n"] {
       dict lappend change inputs [lrange $words 1 2]
     }
     output {
-      if {[llength $words] < 3} {
-        error "eco: line $number: output wants a pin and the input pins that it drives"
+      if {[llength $words] < 2} {
+        error "eco: line $number: output wants a pin, and the input pins that it takes over if any"
       }
       dict lappend change outputs [list [lindex $words 1] [lrange $words 2 end]]
     }
@@ -87,6 +92,11 @@ if {$change ne ""} {
 }
 if {[llength $changes] == 0} {
   error "eco: $::env(RPB_ECO_CHANGE) holds no change"
+}
+foreach change $changes {
+  if {[llength [dict get $change outputs]] == 0} {
+    error "eco: change [dict get $change name] has no output"
+  }
 }
 
 proc find_pin {name} {
@@ -188,8 +198,17 @@ proc pin_slacks {pin} {
 # Timing before the change at the pins that it names
 set before [dict create]
 time_extracted
+set new_nets {}
+foreach change $changes {
+  foreach output [dict get $change outputs] {
+    lappend new_nets "eco_[dict get $change name]_[string tolower [lindex $output 0]]"
+  }
+}
 foreach change $changes {
   foreach input [dict get $change inputs] {
+    if {[lindex $input 1] in $new_nets} {
+      continue
+    }
     set net [find_source [lindex $input 1]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -242,6 +261,20 @@ global_route -start_incremental
 set used {}
 set touched_nets [dict create]
 set touched_pins {}
+
+# Output nets of every change, before any input is joined
+foreach change $changes {
+  foreach output [dict get $change outputs] {
+    set net_name "eco_[dict get $change name]_[string tolower [lindex $output 0]]"
+    if {[$block findNet $net_name] ne "NULL"} {
+      error "eco: change [dict get $change name]: net $net_name is already in the block"
+    }
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType SIGNAL
+    dict set touched_nets $net_name $net
+  }
+}
+
 foreach change $changes {
   set name [dict get $change name]
   set kind [dict get $change kind]
@@ -279,10 +312,18 @@ foreach change $changes {
   set mx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
   set my [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
 
-  # Nearest free spare
+  # The named spare, or the nearest free one
   set best NULL
   set best_distance 0
-  foreach inst [dict get $spares $kind] {
+  set candidates [dict get $spares $kind]
+  if {[dict get $change spare] ne ""} {
+    set named [$block findInst [dict get $change spare]]
+    if {$named eq "NULL" || $named ni $candidates || [free_tie $named] eq "NULL"} {
+      error "eco: change $name: [dict get $change spare] is not a free $kind spare"
+    }
+    set candidates [list $named]
+  }
+  foreach inst $candidates {
     if {[free_tie $inst] eq "NULL"} {
       continue
     }
@@ -335,14 +376,8 @@ foreach change $changes {
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
       error "eco: change $name: $spare has no output $pin"
     }
-    set net_name "eco_${name}_[string tolower $pin]"
-    if {[$block findNet $net_name] ne "NULL"} {
-      error "eco: change $name: net $net_name is already in the block"
-    }
-    set net [odb::dbNet_create $block $net_name]
-    $net setSigType SIGNAL
+    set net [$block findNet "eco_${name}_[string tolower $pin]"]
     $iterm connect $net
-    dict set touched_nets $net_name $net
     lappend touched_pins "$spare/$pin"
     foreach load $iterms {
       set old [$load getNet]
