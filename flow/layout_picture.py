@@ -1,6 +1,7 @@
 """Picture of a placed or routed DEF for readers: the L outline with its notch, the
-macros, the standard cells as a density shade, the spare-cell clusters, and every
-signal pin marked on its edge in the colour of its port group."""
+macros, the standard cells as a density shade, the spare-cell clusters, the spares
+that a metal-only patch uses, and every signal pin marked on its edge in the
+colour of its port group."""
 
 import argparse
 import re
@@ -24,6 +25,7 @@ PIN_COLOURS = [
 OTHER_PIN = (255, 255, 255)
 SPARE_GATES = (190, 255, 0)
 SPARE_FLOPS = (255, 60, 160)
+SPARE_USED = (255, 255, 255)
 
 
 class ParseError(Exception):
@@ -55,6 +57,23 @@ def read_spares(text, units):
         cluster = clusters.setdefault(number, [float(x) / units, float(y) / units, False])
         cluster[2] = cluster[2] or kind == "dff"
     return clusters
+
+
+def read_used_spares(text, units):
+    """Spares on a patch's nets (named eco_*), as [(name, x, y)] in um."""
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise ParseError("the DEF has no NETS section")
+    names = set()
+    for entry in re.findall(r"^\s*-\s+eco_\S+(.*?);\s*$", section.group(1), re.M | re.S):
+        names.update(re.findall(r"\(\s+(spare_\d+_\w+?_\d+)\s+\S+\s+\)", entry))
+    used = []
+    for name in sorted(names):
+        place = re.search(r"-\s+" + name + r"\s+\S+\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s+(-?\d+)\s+(-?\d+)\s+\)", text)
+        if not place:
+            raise ParseError(f"spare {name} has no location")
+        used.append((name, float(place.group(1)) / units, float(place.group(2)) / units))
+    return used
 
 
 def notch_box(text, units):
@@ -133,6 +152,15 @@ def main():
             for dy in range(-1, 2):
                 put(column + dx, row + dy, SPARE_FLOPS if flops else SPARE_GATES)
 
+    # Used spares as white rings, 7 by 7
+    used = read_used_spares(text, units)
+    for _, x, y in used:
+        column, row = int(x / args.pixel), int(y / args.pixel)
+        for dx in range(-3, 4):
+            for dy in range(-3, 4):
+                if max(abs(dx), abs(dy)) == 3:
+                    put(column + dx, row + dy, SPARE_USED)
+
     # Pins as 5 by 5 marks, drawn last so that they stand over the outline
     counts = {}
     for name, x, y in pins:
@@ -145,7 +173,8 @@ def main():
                 put(column + dx, row + dy, colour)
     write_png(args.out, pixels, width, height)
     summary = ", ".join(f"{group} {count}" for group, count in sorted(counts.items()))
-    print(f"{args.out}: {len(macros)} macros, {len(spares)} spare clusters, {len(pins)} signal pins ({summary})")
+    print(f"{args.out}: {len(macros)} macros, {len(spares)} spare clusters, {len(used)} spares in use, "
+          f"{len(pins)} signal pins ({summary})")
 
 
 if __name__ == "__main__":
