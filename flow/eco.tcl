@@ -1,4 +1,5 @@
-# Metal-only ECO: a gate-level change on spare cells, and a new route of its nets alone
+# Metal-only ECO, first session: the change on spare cells, and the patched
+# DEF whose own nets the scratch route takes
 
 set flow_dir [file dirname [file normalize [info script]]]
 foreach stage {kit floorplan power rules place route cts detail eco} {
@@ -8,31 +9,13 @@ set out $::env(RPB_OUT)
 set started [clock seconds]
 
 read_db $::env(RPB_IN)
-source $flow_dir/corners.tcl
-set ::clock_tree_built 1
-read_modes
-source $kit_rc
-set_layer_rc -layer M8 -resistance $kit_rc_m8
-set_layer_rc -layer M9 -resistance $kit_rc_m9
-
-# Options and steps that only the router in use takes
-if {[info exists ::env(RPB_TOOL_HOOKS)]} {
-  source $::env(RPB_TOOL_HOOKS)
-}
+source $flow_dir/eco_timing.tcl
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Start placement
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-puts "eco: [dict size $start_cells] cells in the routed block"
-
-# Wiring faults of the routed block, which the change must not add to. The
-# routed stage leaves a few loops of M1 on clock leaves, and the ECO's route
-# opens them, so those nets' wires change too.
+# Wiring faults of the routed block, which the change must not add to
+set start_faults 0
 if {[info procs tool_check_wiring] ne ""} {
   set start_faults [tool_check_wiring]
 }
@@ -149,42 +132,6 @@ proc free_tie {inst} {
   return NULL
 }
 
-# Extracted timing, as the routed stage times it
-foreach {layer ohms} $detail_via_ohms {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-set rules $kit_dir/$detail_rc_rules
-proc time_extracted {} {
-  global rules
-  extract_parasitics -ext_model_file $rules
-  if {[info procs tool_time_extracted] ne ""} {
-    tool_time_extracted $rules
-  } else {
-    write_spef $::out/extracted.spef
-    read_spef $::out/extracted.spef
-  }
-}
-
-# The timer reads brackets in a name as a pattern, as in a bus bit's flop
-proc timer_pin {pin} {
-  return [get_pins [string map {[ \\[ ] \\]} $pin]]
-}
-
-# Worst setup slack at the slow corner and hold slack at the fast one of the
-# paths through a pin, in ps
-proc pin_slacks {pin} {
-  set figures {}
-  foreach {scene delay} {slow max fast min} {
-    set path [lindex [find_timing_paths -through [timer_pin $pin] -path_delay $delay -scenes $scene] 0]
-    if {$path eq ""} {
-      lappend figures untimed
-    } else {
-      lappend figures [format %.1f [get_property $path slack]]
-    }
-  }
-  return $figures
-}
-
 # Timing before the change at the pins that it names
 set before [dict create]
 time_extracted
@@ -204,8 +151,7 @@ foreach change $changes {
     }
   }
 }
-set before_setup [worst_slack -max -scene slow]
-set before_hold [worst_slack -min -scene fast]
+set before_block [block_slacks]
 
 # Spares by kind
 set spares [dict create]
@@ -231,14 +177,9 @@ dict for {kind insts} $spares {
 }
 
 # Edits
-# The incremental session records every net that the edits touch, and the
-# global route at its end gives those nets new guides.
-set_routing_layers -signal $route_signal_layers -clock $rules_clock_layers
-foreach {layers adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -start_incremental
-
+# Each is kept as a step that the last session makes again on the start
+# database: a new net, or a pin put on a net.
+set edits {}
 set used {}
 set touched_nets [dict create]
 set touched_pins {}
@@ -322,6 +263,7 @@ foreach change $changes {
     }
     $iterm disconnect
     $iterm connect $net
+    lappend edits [list connect $spare $pin [$net getName]]
     dict set touched_nets [$net getName] $net
     lappend touched_pins "$spare/$pin"
     foreach driver [$net getITerms] {
@@ -342,6 +284,7 @@ foreach change $changes {
     set net [odb::dbNet_create $block $net_name]
     $net setSigType SIGNAL
     $iterm connect $net
+    lappend edits [list net $net_name] [list connect $spare $pin $net_name]
     dict set touched_nets $net_name $net
     lappend touched_pins "$spare/$pin"
     foreach load $iterms {
@@ -351,6 +294,7 @@ foreach change $changes {
       }
       $load disconnect
       $load connect $net
+      lappend edits [list connect [[$load getInst] getName] [[$load getMTerm] getName] $net_name]
       lappend touched_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
     }
   }
@@ -361,147 +305,38 @@ foreach change $changes {
   puts [format "eco: change %s takes %s, %.1f um from its pins" $name $spare $best_distance]
 }
 
-# Wires of the touched nets
-# The rest keep their wires, though the router may still move them a little
-# to make way.
-proc destroy_wires {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+# Patched DEF
+# The patch's own nets lose their wires here and are routed in a scratch
+# session, in which every other net is held as a special net.
+set patch_nets [lsort [dict keys $touched_nets]]
+foreach name $patch_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-destroy_wires [dict values $touched_nets]
-global_route -end_incremental
+write_def $out/patched.def
+set file [open $out/patch_nets.txt w]
+puts $file [join $patch_nets "\n"]
+close $file
 
-# Detailed route
-# A pin that the router finds no access point for stops it. The nets of such
-# pins lose their wires too and the route is run again.
-set rerouted [dict keys $touched_nets]
-set round 0
-while 1 {
-  incr round
-  if {![catch {
-    detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $detail_bottom_layer \
-      -top_routing_layer $detail_top_layer -verbose 1
-  } message]} {
-    break
+# Default wire widths and via layers, for the scratch DEF
+set file [open $out/layers.txt w]
+puts $file "top $eco_top_layer"
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    puts $file "layer [$layer getName] [$layer getWidth]"
   }
-  if {$round >= $eco_route_rounds || ![string match "*access point*" $message]} {
-    error "eco: detailed route: $message"
-  }
-  set blocked {}
-  foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
-    set word [string trimright $word .]
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [catch {set net [[find_pin $word] getNet]}]} {
-      continue
-    }
-    if {$net ne "NULL" && [$net getName] ni $rerouted} {
-      lappend blocked $net
-      lappend rerouted [$net getName]
-    }
-  }
-  if {[llength $blocked] == 0} {
-    error "eco: detailed route: $message"
-  }
-  puts "eco: round $round left [llength $blocked] nets without pin access, routed again: [lmap net $blocked {$net getName}]"
-  global_route -start_incremental
-  destroy_wires $blocked
-  global_route -end_incremental
 }
+foreach via [[ord::get_db_tech] getVias] {
+  puts $file "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+}
+close $file
 
-# No cell may move, change or go, and none may come
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
-    lappend moved "$name added"
-    continue
-  }
-  lassign [dict get $start_cells $name] master location orient
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-    lappend moved "$name changed"
-  }
-  dict unset start_cells $name
+# What the last session needs from this one
+set file [open $out/edit.tcl w]
+foreach name {started start_faults before before_block used touched_pins edits patch_nets} {
+  puts $file [list set eco_$name [set $name]]
 }
-foreach name [dict keys $start_cells] {
-  lappend moved "$name removed"
-}
-if {[llength $moved] > 0} {
-  error "eco: [llength $moved] cells moved, changed, came or went: [lrange $moved 0 9]"
-}
-
-write_db $out/rpb_top.odb
-write_def $out/rpb_top.def
-write_verilog $out/rpb_top.v
-write_sdc $out/rpb_top.sdc
-
-# Router violations fail the stage
-if {[info procs tool_check_routes] ne ""} {
-  tool_check_routes $out/drc.rpt
-}
-set violations 0
-if {[file exists $out/drc.rpt]} {
-  set report [open $out/drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "*violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "eco: detailed route: $violations violations"
-if {$violations > $detail_drc_limit} {
-  error "eco: the router left $violations violations ($out/drc.rpt)"
-}
-if {[info procs tool_check_wiring] ne ""} {
-  set faults [tool_check_wiring]
-  puts "eco: wiring: $faults faults, $start_faults before the change"
-  if {$faults > $start_faults} {
-    error "eco: the change added [expr {$faults - $start_faults}] wiring faults"
-  }
-}
-
-# Timing after the change
-time_extracted
-write_spef $out/rpb_top.spef
-
-# Report
-set report [open $out/eco.txt w]
-puts $report "Spare cells used"
-puts $report [format "  %-20s %-6s %-22s %-22s %9s %9s %9s" change kind spare master x_um y_um from_pins]
-foreach entry $used {
-  puts $report [format "  %-20s %-6s %-22s %-22s %9.3f %9.3f %9.1f" {*}$entry]
-}
-puts $report ""
-puts $report "Nets whose wires were destroyed and routed again: [llength $rerouted]"
-foreach name $rerouted {
-  puts $report "  $name"
-}
-puts $report ""
-puts $report "Slack of the paths through the touched pins, in ps: setup at the slow corner, hold at the fast one"
-puts $report [format "  %-48s %14s %14s %14s %14s" pin setup_before setup_after hold_before hold_after]
-foreach pin [lsort -unique $touched_pins] {
-  lassign [pin_slacks $pin] setup hold
-  lassign {- -} setup_before hold_before
-  if {[dict exists $before $pin]} {
-    lassign [dict get $before $pin] setup_before hold_before
-  }
-  puts $report [format "  %-48s %14s %14s %14s %14s" $pin $setup_before $setup $hold_before $hold]
-}
-puts $report ""
-puts $report [format "Block: setup %.1f ps at the slow corner (%.1f before), hold %.1f ps at the fast corner (%.1f before)" \
-  [worst_slack -max -scene slow] $before_setup [worst_slack -min -scene fast] $before_hold]
-puts $report ""
-puts $report "Router violations: $violations"
-puts $report [format "Run time to the report: %d s" [expr {[clock seconds] - $started}]]
-close $report
-
-set paths [open $out/eco_paths.txt w]
-close $paths
-foreach pin [lsort -unique $touched_pins] {
-  report_checks -through [timer_pin $pin] -path_delay max -scenes slow -fields {slew cap} -digits 1 >> $out/eco_paths.txt
-  report_checks -through [timer_pin $pin] -path_delay min -scenes fast -fields {slew cap} -digits 1 >> $out/eco_paths.txt
-}
+close $file
+puts "eco: [llength $edits] edits on [llength $patch_nets] nets: $patch_nets"

@@ -121,36 +121,55 @@ ECO_DIR := $(BUILD)/eco
 ECO_START := $(or $(ECO_FROM),$(FINAL_DIR))
 ECO_START_STAMP := $(if $(ECO_FROM),$(wildcard $(ECO_FROM)/stamp.*),$(FINAL_STAMP))
 ECO_STAMP := $(call stamp_of,$(ECO_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings/cts.tcl \
-  flow/settings/detail.tcl flow/settings/eco.tcl flow/eco.tcl flow/eco_wires.py flow/corners.tcl flow/case_free.sdc \
-  flow/gds.py $(PNR_HOOKS) $(ECO_CHANGE),$(notdir $(ECO_START_STAMP)) $(PNR_VERSION) threads=$(PNR_THREADS))
+  flow/settings/detail.tcl flow/settings/eco.tcl flow/eco.tcl flow/eco_timing.tcl flow/eco_hold.py flow/eco_route.tcl \
+  flow/eco_finish.tcl flow/eco_wires.py flow/corners.tcl flow/case_free.sdc flow/gds.py $(PNR_HOOKS) $(ECO_CHANGE),$(notdir $(ECO_START_STAMP)) $(PNR_VERSION) threads=$(PNR_THREADS))
 
 .PHONY: eco check-eco
 eco: $(ECO_STAMP)
 	@cat $(ECO_DIR)/eco.txt
 
+# The first session makes the change and writes the patched DEF. The scratch
+# session routes the patch's own nets with every other net held as special
+# wires, and the last one puts those wires on the start database with the same
+# edits. Any net outside the patch whose wires differ from the start fails it.
 $(ECO_STAMP): $(ECO_START_STAMP) $(ECO_CHANGE)
 	@test -n "$(ECO_START_STAMP)" || { echo "eco: $(ECO_START) has no stamp of a finished stage"; exit 1; }
 	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/scratch
 	start=$$(date +%s); \
 	RPB_OUT=$(ECO_DIR) RPB_IN=$(ECO_START)/$(TOP).odb RPB_ECO_CHANGE=$(ECO_CHANGE) \
 	  RPB_SDC=$(FLOW_SDC) RPB_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
 	  $(call pnr_run,flow/eco.tcl,$(ECO_DIR)/eco.log) > /dev/null \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
+	python3 flow/eco_hold.py hold --def $(ECO_DIR)/patched.def --layers $(ECO_DIR)/layers.txt \
+	  --patch-nets $(ECO_DIR)/patch_nets.txt --out $(ECO_DIR)/scratch/held.def || exit 1; \
+	RPB_OUT=$(ECO_DIR)/scratch RPB_IN=$(ECO_DIR)/scratch/held.def \
+	  $(call pnr_run,flow/eco_route.tcl,$(ECO_DIR)/scratch/route.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/scratch/route.log; exit 1; }; \
+	python3 flow/eco_hold.py take --def $(ECO_DIR)/scratch/routed.def --patch-nets $(ECO_DIR)/patch_nets.txt \
+	  --out $(ECO_DIR)/patch_wires.def || exit 1; \
+	RPB_OUT=$(ECO_DIR) RPB_IN=$(ECO_START)/$(TOP).odb RPB_SDC=$(FLOW_SDC) RPB_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
+	  $(call pnr_run,flow/eco_finish.tcl,$(ECO_DIR)/eco_finish.log) > /dev/null \
+	  || { tail -20 $(ECO_DIR)/eco_finish.log; exit 1; }; \
+	{ echo; python3 flow/eco_wires.py --start $(ECO_START)/$(TOP).def --final $(ECO_DIR)/$(TOP).def \
+	  --patch-nets $(ECO_DIR)/patch_nets.txt --routed $(ECO_DIR)/scratch/routed.def \
+	  --layers $(ECO_DIR)/layers.txt; } > $(ECO_DIR)/wires.txt \
+	  || { cat $(ECO_DIR)/wires.txt; exit 1; }; \
 	python3 flow/gds.py --def $(ECO_DIR)/$(TOP).def --out $(ECO_DIR)/$(TOP).gds --work $(ECO_DIR)/gds \
 	  > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }; \
 	echo "Run time with the GDS: $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/eco.txt
-	{ echo; python3 flow/eco_wires.py --start $(ECO_START)/$(TOP).def --final $(ECO_DIR)/$(TOP).def; } >> $(ECO_DIR)/eco.txt
+	cat $(ECO_DIR)/wires.txt >> $(ECO_DIR)/eco.txt
 	touch $@
 
 # The ECO's own sign-off: the frozen check against its start, and the rules
 # report on its layout. Neither is part of make signoff.
 ECO_SIGNOFF_CONFIG ?= signoff/eco_trial.toml
+ECO_FROZEN_OUT ?= build/signoff/eco_frozen
 
 check-eco:
 	@test -n "$(wildcard $(ECO_DIR)/stamp.*)" || { echo "eco: $(ECO_DIR) holds no finished ECO"; exit 1; }
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D start=$(ECO_START) --only frozen --out build/signoff/eco_frozen || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D start=$(ECO_START) --only frozen --out $(ECO_FROZEN_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-rules RULES_DEF=$(ECO_DIR)/$(TOP).def RULES_REPORT=$(ECO_DIR)/rules_report.txt || status=1; \
 	exit $$status
 

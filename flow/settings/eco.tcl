@@ -21,6 +21,7 @@ set eco_tie_master TIELOx1_ASAP7_75t_R
 # which a change in the metal layers alone can't give.
 set eco_spare_reach 50
 
-# Rounds of detailed routing, each after the wires of nets that the router
-# found without pin access are destroyed
-set eco_route_rounds 3
+# Layers of the patch's own nets. Every other net keeps its wires, and the
+# masks of M6 to M9 and their vias stay as they are.
+set eco_bottom_layer M2
+set eco_top_layer M5
