@@ -146,7 +146,9 @@ foreach change $changes {
     }
   }
   foreach output [dict get $change outputs] {
-    foreach pin [lindex $output 1] {
+    foreach load [lindex $output 1] {
+      set iterm [find_pin $load]
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       dict set before $pin [pin_slacks $pin]
     }
   }
@@ -180,6 +182,7 @@ dict for {kind insts} $spares {
 # Each is kept as a step that the last session makes again on the start
 # database: a new net, or a pin put on a net.
 set edits {}
+set lost {}
 set used {}
 set touched_nets [dict create]
 set touched_pins {}
@@ -261,6 +264,7 @@ foreach change $changes {
     if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
       error "eco: change $name: $spare has no input $pin"
     }
+    lappend lost [list [[$iterm getNet] getName] $iterm]
     $iterm disconnect
     $iterm connect $net
     lappend edits [list connect $spare $pin [$net getName]]
@@ -291,6 +295,7 @@ foreach change $changes {
       set old [$load getNet]
       if {$old ne "NULL"} {
         dict set touched_nets [$old getName] $old
+        lappend lost [list [$old getName] $load]
       }
       $load disconnect
       $load connect $net
@@ -306,21 +311,52 @@ foreach change $changes {
 }
 
 # Patched DEF
-# The patch's own nets lose their wires here and are routed in a scratch
-# session, in which every other net is held as a special net.
+# The patch's own nets keep their wires here. The scratch DEF takes from them
+# what still serves, and routes the rest in a session in which every other
+# net is held as a special net.
 set patch_nets [lsort [dict keys $touched_nets]]
-foreach name $patch_nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 write_def $out/patched.def
 set file [open $out/patch_nets.txt w]
 puts $file [join $patch_nets "\n"]
 close $file
 
-# Default wire widths and via layers, for the scratch DEF
+# Pins of the patch nets: kept, new, or lost to another net
+proc pin_line {net state iterm} {
+  set mterm [$iterm getMTerm]
+  set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set box [$iterm getBBox]
+  return [list pin $net $state [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    "[[$iterm getInst] getName]/[$mterm getName]"]
+}
+set new_pins [dict create]
+foreach edit $edits {
+  if {[lindex $edit 0] eq "connect"} {
+    dict set new_pins [join [lrange $edit 1 3] /] 1
+  }
+}
+set file [open $out/pins.txt w]
+foreach name $patch_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]/$name"
+    puts $file [pin_line $name [expr {[dict exists $new_pins $key] ? "new" : "kept"}] $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $file [list pin $name kept [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$bterm getName]]
+      }
+    }
+  }
+}
+foreach entry $lost {
+  lassign $entry name iterm
+  puts $file [pin_line $name lost $iterm]
+}
+close $file
+
+# Default wire widths and via shapes, for the scratch DEF
 set file [open $out/layers.txt w]
 puts $file "top $eco_top_layer"
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -330,6 +366,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 foreach via [[ord::get_db_tech] getVias] {
   puts $file "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+  foreach box [$via getBoxes] {
+    puts $file "box [$via getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
 }
 close $file
 

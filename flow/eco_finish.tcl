@@ -51,7 +51,9 @@ foreach edit $eco_edits {
   }
 }
 
-# Wires of the patch's own nets, as the scratch route wrote them
+# Wires of the patch's own nets, as the scratch route wrote them. Their
+# global route guides are the start's, which the new wires no longer follow,
+# so they are dropped.
 proc add_wire {net words} {
   global block tech
   set wire [$net getWire]
@@ -133,6 +135,7 @@ foreach statement [regexp -all -inline {\s*-\s[^;]*;} $text] {
     error "eco: the scratch route left $name without wires"
   }
   add_wire $net [regexp -all -inline {\S+} [string range $statement $at+2 end]]
+  $net clearGuides
   lappend wired $name
 }
 if {[lsort $wired] ne [lsort $eco_patch_nets]} {
@@ -169,26 +172,64 @@ write_sdc $out/rpb_top.sdc
 if {[info procs tool_check_routes] ne ""} {
   tool_check_routes $out/drc.rpt
 }
+
+# A kept wire above the patch's layers whose lower end went with a pin that
+# left the net stays as it is, to hold the upper masks. The router reports its
+# open end as a dead end, which is counted apart.
+set held_shapes [dict create]
+set file [open $out/held_shapes.txt]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] == 6} {
+    dict lappend held_shapes [lindex $line 0] [lrange $line 1 5]
+  }
+}
+close $file
+proc on_held_shape {net layer x1 y1 x2 y2} {
+  global held_shapes micron
+  if {![dict exists $held_shapes $net]} {
+    return 0
+  }
+  foreach shape [dict get $held_shapes $net] {
+    lassign $shape shape_layer left bottom right top
+    if {$shape_layer eq $layer && $x1 * $micron >= $left - 1 && $y1 * $micron >= $bottom - 1
+        && $x2 * $micron <= $right + 1 && $y2 * $micron <= $top + 1} {
+      return 1
+    }
+  }
+  return 0
+}
+set micron [$block getDbUnitsPerMicron]
 set violations 0
-if {[file exists $out/drc.rpt]} {
-  set report [open $out/drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "*violation type*" $line]} {
+set stub_ends 0
+set type ""
+set nets {}
+set report [open $out/drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {violation type: (.*)$} $line all type]} {
+    set nets {}
+  } elseif {[string match "*srcs:*" $line]} {
+    set nets [lmap {all name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+  } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+      $line all x1 y1 x2 y2 layer]} {
+    if {$type eq "DeadEnd" && [llength $nets] == 1 && [on_held_shape [string map {\\ ""} [lindex $nets 0]] $layer $x1 $y1 $x2 $y2]} {
+      incr stub_ends
+    } else {
       incr violations
     }
   }
-  close $report
 }
-puts "eco: detailed route: $violations violations"
+close $report
+puts "eco: detailed route: $violations violations, and $stub_ends dead ends of kept wires above $eco_top_layer"
 if {$violations > $detail_drc_limit} {
   error "eco: the block has $violations router violations ($out/drc.rpt)"
 }
+
 set faults 0
 if {[info procs tool_check_wiring] ne ""} {
   set faults [tool_check_wiring]
-  puts "eco: wiring: $faults faults, $eco_start_faults before the change"
-  if {$faults > $eco_start_faults} {
-    error "eco: the change added [expr {$faults - $eco_start_faults}] wiring faults"
+  puts "eco: wiring: $faults faults, $eco_start_faults before the change, $stub_ends dead ends of kept upper wires"
+  if {$faults > $eco_start_faults + $stub_ends} {
+    error "eco: the change added [expr {$faults - $eco_start_faults}] wiring faults, with $stub_ends dead ends of kept upper wires"
   }
 }
 
@@ -204,10 +245,12 @@ foreach entry $eco_used {
   puts $report [format "  %-20s %-6s %-22s %-22s %9.3f %9.3f %9.1f" {*}$entry]
 }
 puts $report ""
-puts $report "Patch nets, routed again on $eco_bottom_layer to $eco_top_layer: [llength $eco_patch_nets]"
-foreach name $eco_patch_nets {
-  puts $report "  $name"
+puts $report "Patch nets, with the wire that each keeps and what was routed on $eco_bottom_layer to $eco_top_layer: [llength $eco_patch_nets]"
+set file [open $out/kept.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  puts $report "  $line"
 }
+close $file
 puts $report ""
 puts $report "Slack of the paths through the touched pins, in ps: setup at the slow corner, hold at the fast one"
 puts $report [format "  %-48s %14s %14s %14s %14s" pin setup_before setup_after hold_before hold_after]
@@ -225,7 +268,7 @@ foreach {label figures} [list before $eco_before_block after $after_block] {
   puts $report [format "  %-16s %11.1f %11.1f %18.1f %17.1f" $label {*}$figures]
 }
 puts $report ""
-puts $report "Router violations: $violations"
+puts $report "Router violations: $violations ($stub_ends dead ends of kept wires above $eco_top_layer apart)"
 puts $report "Wiring faults: $faults ($eco_start_faults before the change)"
 puts $report [format "Run time to the report: %d s" [expr {[clock seconds] - $eco_started}]]
 close $report

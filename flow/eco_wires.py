@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+import eco_hold
+
 
 def read_nets(path):
     nets = {}
@@ -40,37 +42,10 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def routing(text):
-    at = text.find("+ ROUTED")
-    return text[at:] if at >= 0 else ""
-
-
-def layers_used(text, via_layers):
-    """Metal layers of a net's wires and vias"""
-    words = routing(text).split()
-    used = set()
-    for index, word in enumerate(words):
-        if word in ("ROUTED", "NEW"):
-            used.add(words[index + 1])
-        elif word in via_layers:
-            used.update(via_layers[word])
-    return used
-
-
-def read_layers(path):
-    order = []
-    via_layers = {}
-    top = None
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words[0] == "layer":
-                order.append(words[1])
-            elif words[0] == "via":
-                via_layers[words[1]] = words[2:]
-            elif words[0] == "top":
-                top = words[1]
-    return order, via_layers, top
+def shapes(text, wiring):
+    """Sorted shapes of a net's regular wiring"""
+    head, rule, words = eco_hold.split_statement(text)
+    return sorted(shape for atom in wiring.atoms(words, rule) for shape in atom.shapes) if words else []
 
 
 def main():
@@ -78,8 +53,8 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--patch-nets", help="the patch's own nets; any other net that differs fails")
-    parser.add_argument("--routed", help="scratch route's DEF, whose patch nets the final DEF must equal")
-    parser.add_argument("--layers", help="layer order, via layers and the top layer of the patch")
+    parser.add_argument("--expected", help="the patch nets' wires as the stage put them in, which the final DEF must hold")
+    parser.add_argument("--layers", help="layers and vias of the first session, with the top layer of the patch")
     args = parser.parse_args()
     start_nets = read_nets(args.start)
     final_nets = read_nets(args.final)
@@ -97,26 +72,45 @@ def main():
         held = [name for name in nets if plain(name) not in patch]
         print(f"Nets outside the patch whose wires differ: {len(held)}")
         failed = failed or bool(held)
-    if args.routed:
-        routed_nets = read_nets(args.routed)
-        unequal = [name for name in final_nets if plain(name) in patch
-                   and routing(final_nets[name]) != routing(routed_nets.get(name, ""))]
-        print(f"Patch nets whose wires differ from the scratch route's: {len(unequal)}")
-        for name in unequal:
-            print(f"  {name}")
-        failed = failed or bool(unequal)
     if args.layers:
-        order, via_layers, top = read_layers(args.layers)
-        print(f"Layers of the patch nets (top layer {top})")
-        for name in sorted(final_nets):
-            if plain(name) not in patch:
-                continue
-            used = sorted(layers_used(final_nets[name], via_layers), key=order.index)
-            above = [layer for layer in used if order.index(layer) > order.index(top)]
-            print(f"  {name}: {' '.join(used)}" + (f", above {top}: {' '.join(above)}" if above else ""))
-            failed = failed or bool(above)
+        technology = eco_hold.Technology(args.layers)
+        technology.add_block_vias(read_section(args.start, "VIAS"))
+        wiring = eco_hold.Wiring(technology, eco_hold.read_rules(read_section(args.start, "NONDEFAULTRULES")))
+        patch_names = sorted(name for name in final_nets if plain(name) in patch)
+        if args.expected:
+            expected = {plain(text.split()[1]): text for text in eco_hold.statements(open(args.expected))}
+            unequal = [name for name in patch_names
+                       if shapes(final_nets[name], wiring) != shapes(expected.get(plain(name), "- x ;"), wiring)]
+            print(f"Patch nets whose wires differ from what the stage put in: {len(unequal)}")
+            for name in unequal:
+                print(f"  {name}")
+            failed = failed or bool(unequal)
+        top = technology.top
+        print(f"Patch nets' wires above {top}, in shapes: at the start, after, and whether they are the same")
+        for name in patch_names:
+            before = [shape for shape in shapes(start_nets.get(name, "- x ;"), wiring) if technology.above_top(shape[0])]
+            after = [shape for shape in shapes(final_nets[name], wiring) if technology.above_top(shape[0])]
+            same = before == after
+            layers = sorted({shape[0] for shape in after}, key=technology.order.index)
+            print(f"  {name}: {len(before)} {len(after)} {'same' if same else 'changed'}"
+                  + (f" (kept on {' '.join(layers)})" if layers else ""))
+            failed = failed or not same
     if failed:
         sys.exit(1)
+
+
+def read_section(path, section):
+    lines = []
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith(section + " "):
+                inside = True
+            elif line.startswith("END " + section):
+                break
+            elif inside:
+                lines.append(line)
+    return lines
 
 
 if __name__ == "__main__":

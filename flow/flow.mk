@@ -128,10 +128,12 @@ ECO_STAMP := $(call stamp_of,$(ECO_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_
 eco: $(ECO_STAMP)
 	@cat $(ECO_DIR)/eco.txt
 
-# The first session makes the change and writes the patched DEF. The scratch
-# session routes the patch's own nets with every other net held as special
-# wires, and the last one puts those wires on the start database with the same
-# edits. Any net outside the patch whose wires differ from the start fails it.
+# The first session makes the change and writes the patched DEF. Each patch
+# net keeps the wires that still serve it, and the scratch session routes the
+# rest of it with every other net held as special wires. The last session puts
+# those wires on the start database with the same edits. Any net outside the
+# patch whose wires differ from the start fails the stage, and so does a patch
+# net whose wires above the top layer changed.
 $(ECO_STAMP): $(ECO_START_STAMP) $(ECO_CHANGE)
 	@test -n "$(ECO_START_STAMP)" || { echo "eco: $(ECO_START) has no stamp of a finished stage"; exit 1; }
 	rm -rf $(ECO_DIR)
@@ -142,17 +144,19 @@ $(ECO_STAMP): $(ECO_START_STAMP) $(ECO_CHANGE)
 	  $(call pnr_run,flow/eco.tcl,$(ECO_DIR)/eco.log) > /dev/null \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
 	python3 flow/eco_hold.py hold --def $(ECO_DIR)/patched.def --layers $(ECO_DIR)/layers.txt \
-	  --patch-nets $(ECO_DIR)/patch_nets.txt --out $(ECO_DIR)/scratch/held.def || exit 1; \
-	RPB_OUT=$(ECO_DIR)/scratch RPB_IN=$(ECO_DIR)/scratch/held.def \
+	  --pins $(ECO_DIR)/pins.txt --patch-nets $(ECO_DIR)/patch_nets.txt --out $(ECO_DIR)/scratch/held.def \
+	  --kept $(ECO_DIR)/kept.def --summary $(ECO_DIR)/kept.txt --owners $(ECO_DIR)/owners.txt \
+	  --held-shapes $(ECO_DIR)/held_shapes.txt > $(ECO_DIR)/hold.log || { cat $(ECO_DIR)/hold.log; exit 1; }; \
+	RPB_OUT=$(ECO_DIR)/scratch RPB_IN=$(ECO_DIR)/scratch/held.def RPB_OWNERS=$(ECO_DIR)/owners.txt \
 	  $(call pnr_run,flow/eco_route.tcl,$(ECO_DIR)/scratch/route.log) > /dev/null \
 	  || { tail -20 $(ECO_DIR)/scratch/route.log; exit 1; }; \
-	python3 flow/eco_hold.py take --def $(ECO_DIR)/scratch/routed.def --patch-nets $(ECO_DIR)/patch_nets.txt \
+	python3 flow/eco_hold.py take --def $(ECO_DIR)/scratch/routed.def --kept $(ECO_DIR)/kept.def --layers $(ECO_DIR)/layers.txt \
 	  --out $(ECO_DIR)/patch_wires.def || exit 1; \
 	RPB_OUT=$(ECO_DIR) RPB_IN=$(ECO_START)/$(TOP).odb RPB_SDC=$(FLOW_SDC) RPB_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
 	  $(call pnr_run,flow/eco_finish.tcl,$(ECO_DIR)/eco_finish.log) > /dev/null \
 	  || { tail -20 $(ECO_DIR)/eco_finish.log; exit 1; }; \
 	{ echo; python3 flow/eco_wires.py --start $(ECO_START)/$(TOP).def --final $(ECO_DIR)/$(TOP).def \
-	  --patch-nets $(ECO_DIR)/patch_nets.txt --routed $(ECO_DIR)/scratch/routed.def \
+	  --patch-nets $(ECO_DIR)/patch_nets.txt --expected $(ECO_DIR)/patch_wires.def \
 	  --layers $(ECO_DIR)/layers.txt; } > $(ECO_DIR)/wires.txt \
 	  || { cat $(ECO_DIR)/wires.txt; exit 1; }; \
 	python3 flow/gds.py --def $(ECO_DIR)/$(TOP).def --out $(ECO_DIR)/$(TOP).gds --work $(ECO_DIR)/gds \
