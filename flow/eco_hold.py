@@ -318,6 +318,9 @@ class Patch:
         gone |= {index for index in patches if index not in gone and neighbours[index] & core
                  and neighbours[index] & core <= gone}
         alive = set(range(len(atoms))) - gone
+        self.held = any(held[index] for index in alive)
+        self.anew = False
+        self.cut_low = any(neighbours[index] & gone for index in core & alive if not held[index])
 
         # The part of the kept wire that now leads nowhere: held wire and what
         # joins it to the rest. The router reports its ends, and the joint
@@ -495,9 +498,17 @@ def hold(args):
             continue
         found.add(name)
         patch = Patch(name, atoms, pins.get(name, []), technology)
+
+        # Where the wire that went was cut off below the held layers, the
+        # kept wire can end in a dead end there. A net with nothing to hold is
+        # then routed anew as a whole.
+        if patch.cut_low and not patch.held:
+            patch = Patch(name, [], pins.get(name, []), technology)
+            patch.anew = True
         kept.append(f"- {head[1]} + ROUTED " + "\n  NEW ".join(atom.text for atom in patch.kept) + " ;\n"
                     if patch.kept else f"- {head[1]} ;\n")
-        summary.append(f"{name} atoms={len(atoms)} removed={patch.removed} kept={len(patch.kept)} "
+        summary.append(f"{name} atoms={len(atoms)} {'routed_anew ' if patch.anew else ''}"
+                       f"removed={patch.removed} kept={len(patch.kept)} "
                        f"anchors={len(patch.anchors)} loose={len(patch.loose)} "
                        f"new_pins={len(patch.new_pins)} open_pins={len(patch.open_pins)}"
                        + "".join(f" stub_{layer}_dbu={length}" for layer, length in sorted(patch.stub_length.items())))
