@@ -38,8 +38,10 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.sv"]
 
-# The change uses spare cells alone, so the base layers and every placement
-# stay as routed. Its logic changes on purpose, so logic is not kept.
+# The change uses spare cells alone, so the base layers, every placement, the
+# pins and the outline stay as routed, and its nets are routed on M1 to M5, so
+# the upper masks stay too. Its logic changes on purpose, so logic is not kept.
 [frozen]
 start = "$start/rpb_top.def"
-keep = ["base_layers", "placement"]
+keep = ["base_layers", "placement", "pins", "outline"]
+layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
