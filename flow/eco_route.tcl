@@ -1,7 +1,7 @@
 # Metal-only ECO, scratch route of the patch's own nets
 
 set flow_dir [file dirname [file normalize [info script]]]
-foreach stage {kit route detail eco} {
+foreach stage {kit eco} {
   source $flow_dir/settings/$stage.tcl
 }
 set out $::env(RPB_OUT)
@@ -15,8 +15,9 @@ foreach macro $kit_macros {
 }
 
 # The scratch DEF holds every other net as a special net with special wires,
-# which both routers take as fixed metal. The session must start from the DEF:
-# nets made special in a session read from the database crashed it.
+# which both routers take as fixed metal. The session starts from the DEF,
+# since making nets special in a session read from the database has been
+# seen to crash.
 read_def $::env(RPB_IN)
 set block [ord::get_db_block]
 set nets {}

@@ -1,4 +1,4 @@
-"""Nets whose wires differ between the start and the result of a metal-only ECO, from their DEFs."""
+"""Nets whose wires differ between the start and the result of a metal-only ECO, from their DEFs, checked against the patch."""
 
 import argparse
 import re
