@@ -174,8 +174,9 @@ if {[info procs tool_check_routes] ne ""} {
 }
 
 # A kept wire above the patch's layers whose lower end went with a pin that
-# left the net stays as it is, to hold the upper masks. The router reports its
-# open end as a dead end, which is counted apart.
+# left the net stays as it is, to hold the upper masks. The router check marks
+# its open ends with a point on that wire and that net alone, and those marks
+# are counted apart.
 set held_shapes [dict create]
 set file [open $out/held_shapes.txt]
 foreach line [split [read $file] "\n"] {
@@ -201,17 +202,17 @@ proc on_held_shape {net layer x1 y1 x2 y2} {
 set micron [$block getDbUnitsPerMicron]
 set violations 0
 set stub_ends 0
-set type ""
 set nets {}
 set report [open $out/drc.rpt]
 foreach line [split [read $report] "\n"] {
-  if {[regexp {violation type: (.*)$} $line all type]} {
+  if {[string match "*violation type*" $line]} {
     set nets {}
   } elseif {[string match "*srcs:*" $line]} {
     set nets [lmap {all name} [regexp -all -inline {net:(\S+)} $line] {set name}]
   } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
       $line all x1 y1 x2 y2 layer]} {
-    if {$type eq "DeadEnd" && [llength $nets] == 1 && [on_held_shape [string map {\\ ""} [lindex $nets 0]] $layer $x1 $y1 $x2 $y2]} {
+    if {$x1 == $x2 && $y1 == $y2 && [llength $nets] == 1
+        && [on_held_shape [string map {\\ ""} [lindex $nets 0]] $layer $x1 $y1 $x2 $y2]} {
       incr stub_ends
     } else {
       incr violations
