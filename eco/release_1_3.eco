@@ -2,8 +2,8 @@
 #
 # The pins and nets are those of release 1.2's final layout. Registers store D
 # and drive QN alone, so most of the logic below takes the inverted value.
-# Clusters 069, 070 and 082 sit beside the register block's core registers,
-# the read mux and the credit unit.
+# Clusters 069, 070, 082 and 083 sit beside the register block's core
+# registers, the read mux and the credit unit.
 
 # RNR_FORCE register, reset 0
 # D = !rst & (write_ctrl ? wdata[1] : q). _049266_ is the CTRL write strobe and
@@ -37,7 +37,7 @@ output Y
 
 change rnr_select
 kind ao22
-spare spare_082_ao22_0
+spare spare_083_ao22_0
 input A1 _049266_
 input A2 _001998_
 input B1 _049265_
@@ -46,15 +46,15 @@ output Y
 
 change rnr_next
 kind nor2
-spare spare_082_nor2_0
+spare spare_083_nor2_0
 input A net26232
 input B eco_rnr_select_y
 output Y
 
 # CTRL read-back of bit 1
-# The read mux gives bit 1 inverted on _049521_, and _049522_ (its inverse)
-# loads response_rdata[1]. For word 1 the bit becomes RNR_FORCE: _028823_ is
-# high for word[3:0] != 1 and _028007_ is word[4].
+# _049522_ is the read mux's bit 1 into response_rdata[1]. For word 1 the bit
+# becomes RNR_FORCE: _028823_ is high for word[3:0] != 1 and _028007_ is
+# word[4].
 change ctrl_word
 kind nor2
 spare spare_069_nor2_0
@@ -62,25 +62,19 @@ input A _028823_
 input B _028007_
 output Y
 
-change ctrl_word_n
+change rnr_value
 kind inv
-spare spare_069_inv_0
-input A eco_ctrl_word_y
-output Y
-
-change ctrl_bit1_n
-kind oa22
-spare spare_069_oa22_0
-input A1 eco_ctrl_word_n_y
-input A2 eco_rnr_near_y
-input B1 _049521_
-input B2 _049521_
+spare spare_084_inv_0
+input A eco_rnr_near_y
 output Y
 
 change ctrl_bit1
-kind inv
-spare spare_069_inv_1
-input A eco_ctrl_bit1_n_y
+kind ao22
+spare spare_069_ao22_0
+input A1 _049522_
+input A2 _049522_
+input B1 eco_ctrl_word_y
+input B2 eco_rnr_value_y
 output Y _097786_/A1
 
 # Credits held while RNR_FORCE is set
@@ -128,7 +122,7 @@ output Y _109332_/A2 _109332_/A3
 # net10436 loads hrdata, and _061055_ is bit 1's next value so far.
 change id_bit1
 kind ao22
-spare spare_069_ao22_0
+spare spare_082_ao22_0
 input A1 net10436
 input A2 net10351
 input B1 _061055_
