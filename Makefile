@@ -26,7 +26,8 @@ include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
 
 # Sign-off
-# The full run reads the final layout, which the later stages of the flow write.
+# The full run reads release 1.3's layout, which the ECO stage writes on the
+# flow's final layout, and the netlist of the changed RTL.
 SIGNOFF_CONFIG := signoff/rpb.toml
 # For instance --record after a run that moves the main figures, or -j 8
 SIGNOFF_ARGS ?=
@@ -34,7 +35,7 @@ SIGNOFF_ARGS ?=
 # The project's own checks run after the command, and each one's failure fails
 # the target, whatever the command's verdict. The area and power breakdown reads
 # the power table that the command leaves in build/signoff/rpb.
-signoff: $(SYNTH_NETLIST) $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+signoff: eco-synth $(SIGNED_DIR)/$(TOP).def $(SIGNED_DIR)/$(TOP).gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in report-breakdown check-rules check-clock check-vt check-scan-shift check-xprop check-spares views-layout views-timing check-abstract check-model; do \
