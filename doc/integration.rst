@@ -379,8 +379,10 @@ We make a fix with ``make eco``, which reads a change file and the routed databa
     input A u_regs.u_core.admit_enable$_SDFFE_PP1P_/QN
     output Y rebuffer25862/A
 
-Each ``input`` line moves one input of the spare from the tie net to the net of the named driver pin (or the named net). Each ``output`` line gives the spare's output a new net, ``eco_<change>_<pin>``, and moves the named input pins onto it. The stage takes the nearest free spare within 50 um of the middle of those pins and stops if there is none. It then destroys the wires of exactly the nets that the change touched (the tie net, the source nets and the nets that lost a load) and routes them again incrementally. No cell is added, removed, moved or resized, and the stage stops if one was, if the router leaves a violation, or if the wiring has more faults than before.
+Each ``input`` line moves one input of the spare from the tie net to the net of the named driver pin (or the named net). Each ``output`` line puts the spare's output on a new net, ``eco_<change>_<pin>``, and moves the named input pins onto it. Those nets exist before any input is joined, so a change may read the output of a later one, as a new register's feedback does. A ``spare`` line names the spare to take; without it the stage takes the nearest free one. Either way the spare must lie within 50 um of the middle of the pins that it joins, and the stage stops if it does not.
 
-The router may still move the wires of other nets. On run eco_trial it also opened the four loops of M1 that the routed stage had left on three clock leaves (``clknet_leaf_3``, ``9`` and ``10`` of ``clk_core``), so six nets differ from the start in all, and those clock leaves must be timed again with the fix. A used flop needs its CLK on a clock leaf, which adds a load to that leaf and must be followed by the clock check.
+The stage then routes only the nets that the change touched (the new nets, the nets that gained or lost a pin, and the spares' tie nets). Each of them keeps the wires that still serve it, less the branch to a pin that it lost, and the router joins the new pins to them on M2 to M5 in a session where every other net is held as fixed metal. No other net's wires change, and M6 to M9 with their vias stay as they were, so a fix costs the masks of M1 to M5 and the vias below M6. The stage stops if a cell was added, removed, moved or resized, if any other net's wires differ from the start, if the router leaves a violation, or if the wiring has more faults than before. A used flop needs its CLK on a clock leaf, which adds a load to that leaf, so the clock check must follow.
 
-``make check-eco`` runs sign-off's frozen check on the result, with the base layers and the placement of the start kept, and our rules report on its layout. A fix that changes function also needs the RTL change as a patch and the equivalence of the new netlist with the patched RTL, which the trial does not have.
+``make check-eco`` runs sign-off's frozen check on a trial fix, keeping the start's base layers, placement, pins, outline and M6 to M9, and our rules report on its layout. A fix that changes function also needs the RTL change as a patch and the equivalence of the new netlist with the patched RTL, as release 1.3 has.
+
+Release 1.3 used 14 spares (run record release_1_3_patch): the flip-flop ``spare_086_dff_0`` for ``RNR_FORCE``, the buffers ``spare_084_buf_0``, ``spare_085_buf_0`` and ``spare_069_buf_0``, the AO22s of clusters 069, 082 and 083, the NOR2s ``spare_069_nor2_0`` and ``spare_083_nor2_0``, both NAND2s of cluster 070, and the inverters ``spare_070_inv_0``, ``spare_070_inv_1`` and ``spare_084_inv_0``. The spare map in release 1.3's views marks them as used.
