@@ -602,7 +602,7 @@ The clusters sit on a 30 um grid over the rows, so every point of the standard-c
 
 The placement stage adds them after global placement and the scan stitch, so they join no chain. Every input of a cluster is on its own ``TIELOx1``, and every output is open. After legalization the spares are fixed in place, and the gates and tie nets are set ``dont_touch``, so that no repair resizes, buffers or removes them. The flip-flops are not set ``dont_touch``, because the tree builder stops on a flop that is, but their clock pins are tied low, so the tree leaves them out. The own clock check leaves out a register whose clock pin is driven only by a tie cell, and the area and power breakdown counts the spares as a class of their own.
 
-The spare check (``make check-spares``) reads the final DEF, finds every spare by its name (``spare_<cluster>_<kind>_<n>``), requires its inputs tied and its output open, measures the reach of each kind from points every 1 um along every fourth row line, and writes the spare map (``rpb_top.spares.csv`` among the hand-off views) with each spare's name, master, place and orientation. A metal-only fix takes the nearest free spare of the kind it needs from the map, moves its inputs from the tie net to the fix's nets and gives its output a net.
+The spare check (``make check-spares``) reads the signed-off DEF, finds every spare by its name (``spare_<cluster>_<kind>_<n>``), requires every input on a net, measures the reach of each kind of free spare (inputs tied, output open) from points every 1 um along every fourth row line, and writes the spare map (``rpb_top.spares.csv`` among the hand-off views) with each spare's name, master, place, orientation and state, free or used. On the flow's own layout every spare must be free. A metal-only fix takes a free spare of the kind it needs, moves its inputs from the tie net to the fix's nets and gives its output a net. Release 1.3 used 14 of the 1,718 spares this way.
 
 Protocol models
 ---------------
