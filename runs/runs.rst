@@ -482,3 +482,25 @@ Area is the placed standard-cell and macro area as the router reports it.
      - not run
      - 0 router violations
      - unchanged, no cell added or moved
+   * - eco_hold (one spare inverter on release 1.2's rebuilt database, every other net held as fixed metal, runs/eco_hold.rst)
+     - release 1.2's netlist, CTRL bit 0 inverted into the admission unit
+     - metal-only ECO to GDS, frozen check PASS with M6 to M9 kept, sign-off slack PASS
+     - +22.4 (flow's timer, on the changed path) / +35.3 (sign-off)
+     - 0
+     - +22.4
+     - not run
+     - fast +13.8 (flow), +11.6 (sign-off)
+     - not run
+     - 0 router violations
+     - unchanged, no cell added or moved
+   * - release_1_3 trial (release 1.3's patch, 14 spares, on release 1.2's rebuilt database, runs/release_1_3_patch.rst)
+     - release 1.2's netlist with RNR_FORCE and ID 0x52504202
+     - metal-only ECO to GDS, frozen, equivalence and RTL check PASS
+     - +46.3 (flow's timer, extracted; +63.6 on the worst patched path)
+     - 0
+     - +46.3
+     - not run
+     - fast +13.8 (flow)
+     - not run
+     - 0 router violations
+     - unchanged, no cell added or moved
