@@ -632,17 +632,17 @@ The self-checking testbench is written from this specification and the interface
    * - ``+test=malformed``
      - short and long packets with good retries, partial retries, malformed descriptors
    * - ``+test=window``
-     - out-of-window packets, packets during publish, PSN wrap, a late copy of a retired read's packet in each of 24 cycles around the publish of the next read in its QP slot
+     - out-of-window packets, packets during publish, PSN wrap, a late copy of a retired read's packet in each of 24 cycles around the publish of the next read in its QP slot; from release 1.3, ``RNR_FORCE`` set and cleared against ``FLOOR`` in turn (``flow_rnr`` latency, held credits counted once and released one a cycle), and written while already below the floor
    * - ``+test=admission``
-     - back-to-back descriptors on one QP, a fifth descriptor, shortage of segments, the floor with credits and RNR
+     - back-to-back descriptors on one QP, a fifth descriptor, shortage of segments, the floor with credits and RNR; from release 1.3, ``ADMIT_EN`` and ``RNR_FORCE`` written together, with reads already taken granted, placed and drained while credits are held
    * - ``+test=drain``
      - drain back-pressure, acknowledge errors, acknowledge in the last beat's cycle
    * - ``+test=regs``
-     - every register, AHB ERROR responses, counters while they count, interrupt
+     - every register, AHB ERROR responses, counters while they count, interrupt; from release 1.3, ``CTRL`` bit 1's read-back, ``STATUS`` bit 24 under ``RNR_FORCE`` and ``ID`` 0x52504202
    * - ``+test=reset_core``, ``+test=reset_fab``, ``+test=reset_both``
-     - each reset alone and both together in mid-traffic, at the minimum length, an access in the first cycle after each reset, a reset in each cycle of a register transfer
+     - each reset alone and both together in mid-traffic, at the minimum length, an access in the first cycle after each reset, a reset in each cycle of a register transfer; from release 1.3, a core reset with ``RNR_FORCE`` set, and the bit set and cleared again while the reset's credits go out
 
-Besides the checks of each run, the bench watches every port in every cycle. For example, ``rsp_tready`` may drop for one cycle only, and only in the third cycle after two first beats were taken back to back, because only first beats read the QP context and the segment map, and the bubble is planned a cycle ahead of the port register.
+Release 1.3's tests are the bench patch in ``eco/``, applied to a copy of ``tb/`` (RTL freeze below). Besides the checks of each run, the bench watches every port in every cycle. For example, ``rsp_tready`` may drop for one cycle only, and only in the third cycle after two first beats were taken back to back, because only first beats read the QP context and the segment map, and the bubble is planned a cycle ahead of the port register.
 
 The sign-off command checks the bench on the RTL and the netlists, and the project's own scripts measure skew, insertion delay, SLVT share, utilization on the L, scan chain lengths and the rules report.
 
