@@ -11,8 +11,8 @@ rpb,exceptions,10
 rpb,hold_slack_ns,0.01163
 rpb,max_delays_ns,1
 rpb,period_ns,1
-rpb,power_mw,274.034
-rpb,setup_slack_ns,0.045128
-rpb,synth_cells,71021
-rpb,timed_endpoints,102203
-rpb,wire_length_um,1.82208e+06
+rpb,power_mw,274.039
+rpb,setup_slack_ns,0.045233
+rpb,synth_cells,71855
+rpb,timed_endpoints,102207
+rpb,wire_length_um,1.82284e+06
