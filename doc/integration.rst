@@ -3,7 +3,7 @@ Molecule-RPB integration notes
 
 Molecule-RPB is delivered as one hard block, ``rpb_top``, an L-shaped ASAP7 macro whose upper-right notch holds the RDMA transport. The chip carries two of them, one per 400GbE port. Each has its own transport in its notch and its own flash back end below its bottom edge. What the block does at its ports is specified in the Molecule-RPB interface, and how it works inside is in the Molecule-RPB specification. These notes give what the chip team needs to place the block, clock it, power it and time it.
 
-The figures below come from the closing run closure_f (the frozen RTL of commit cfdf3f1 on the frozen outline, flow of commit c262f5e), recorded in run record signoff_closure_f, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes, release 1.2 is the release run on its build, and it is the first closing run with spare cells (section Metal-only fixes).
+The figures below come from the closing run closure_f (the frozen RTL of commit cfdf3f1 on the frozen outline, flow of commit c262f5e), recorded in run record signoff_closure_f, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes, release 1.2 is the release run on its build, and it is the first closing run with spare cells (section Metal-only fixes). Release 1.3 patches that layout in metal alone (closing run closure_g, run record signoff_closure_g). Its outline, pins, placement, cell area and clock figures are those of closure_f, and its power on the workload reads 274.04 mW against 274.03.
 
 Outline and notch
 -----------------

@@ -151,6 +151,8 @@ Results on the routed database of closing run closure_f (runs/signoff_closure_f.
 
 Each difference is the worst of its column, model minus block. The block's registers see clk_core between 230.6 and 313.4 ps at SS, against the model's 242.7 to 298.4 ps at its clock pin.
 
+On release 1.3's patched layout (closing run closure_g, runs/signoff_closure_g.rst) the check passed again with the same worst figures in every column but the SS and TT output maximum, which read +1.10 and +0.54 ps, both at ``flow_credit`` rising.
+
 ``make check-model-case`` runs the check on ``tests/cases/checks/model_bad.v``, a block of four flops, with a model whose ``data_in`` setup arc was moved 20 ps late by hand. The check must report ``FAIL SS input setup data_in rise`` (it reads 20.0 ps) and ``MODEL FAIL``, and it must also fail when the FF model is missing. The case needs no routed database.
 
 What the check leaves out

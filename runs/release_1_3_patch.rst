@@ -137,3 +137,43 @@ were judged there only by the stage's own wire report (every patch net's wires
 above M5 the same). The project's spare, clock, Vt, rules and scan checks
 passed on the first trial layout (register on leaf 39, OR on the compare's
 output), not on this one; the closing run ran them all on the final patch.
+
+Mutants in the new logic
+------------------------
+
+Sign-off's draw of mutants put none in the new logic, so eight were made by
+hand, one at a time, in the patched copy of the RTL of a separate checkout at
+commit 60f91e0 (with the committed bench patch), and each was run through
+``signoff run signoff/rpb.toml --only bench``. The copy was restored after
+each. Every one was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Bench items passed
+     - Runs that failed
+   * - the bit's write stuck at 0
+     - 12 of 16
+     - window, admission, regs, reset_core
+   * - the bit's reset lost
+     - 14 of 16
+     - regs, reset_core
+   * - the bit reset to 1
+     - 0 of 12
+     - all twelve
+   * - the OR into the below-floor term made an AND
+     - 12 of 16
+     - window, admission, regs, reset_core
+   * - the bit inverted into the credits
+     - 0 of 12
+     - all twelve
+   * - the read-back of bit 1 stuck at 0
+     - 13 of 16
+     - window, admission, regs
+   * - ``ID`` bit 1 flipped
+     - 15 of 16
+     - regs
+   * - ``ID`` bit 0 flipped
+     - 15 of 16
+     - regs

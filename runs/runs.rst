@@ -504,3 +504,14 @@ Area is the placed standard-cell and macro area as the router reports it.
      - not run
      - 0 router violations
      - unchanged, no cell added or moved
+   * - closure_g (closing run of release 1.3: release 1.2 rebuilt, its digest checked, the patch through 14 spares)
+     - release 1.2's netlist with the patch; 71,855 cells resynthesized from the patched RTL as files.synth
+     - GDS and a whole sign-off run, SIGNOFF PASS (runs/signoff_closure_g.rst)
+     - +45.2 (sign-off, all groups); +63.6 on the worst patched path (flow)
+     - 0
+     - +45.2
+     - not run (the base is release 1.2's)
+     - slow +25.9, fast +11.6 (sign-off, func and shift alike)
+     - not run
+     - 0, and 0 in sign-off's DRC
+     - 64,428 (14,876.7 of cells, 170.8 of spares), no cell added or moved
