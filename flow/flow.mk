@@ -235,11 +235,11 @@ grt-pictures:
 	python3 flow/congestion_picture.py --def $(GRT_DIR)/$(TOP).def --report $(GRT_DIR)/congestion.rpt \
 	  --lef $(MACRO_LEFS) --out $(GRT_DIR)/congestion.png
 
-# The routed L with its notch and every signal pin in its port group's colour
+# The signed-off L with its notch, the used spares and every signal pin in its port group's colour
 .PHONY: layout-picture
-layout-picture: $(FINAL_STAMP)
-	python3 flow/layout_picture.py --def $(FINAL_DIR)/$(TOP).def --lef $(MACRO_LEFS) \
-	  --out $(FINAL_DIR)/$(TOP)_pins.png
+layout-picture: $(ECO_STAMP)
+	python3 flow/layout_picture.py --def $(SIGNED_DIR)/$(TOP).def --lef $(MACRO_LEFS) \
+	  --out $(SIGNED_DIR)/$(TOP)_pins.png
 
 .PHONY: route-pictures
 route-pictures: $(ROUTE_STAMP)
