@@ -9,7 +9,7 @@ flow as frozen, held its final DEF to release 1.2's digest, applied release
 1.3's patch through the spare cells (``eco/release_1_3.eco``, derived in
 ``runs/release_1_3_patch.rst``), synthesized the patched RTL, and signed off
 the patched layout against that netlist, the patched RTL and bench, and a
-frozen table whose start is the rebuilt release 1.2 layout.
+frozen table whose start is the rebuilt release 1.2 layout. The machine had 72 GB free on the build's disk when the run started, and the build took 7.3 GB.
 
 Before the project's own checks finished, the release run was started on the
 same build after the checkout moved to commit e4e2680, which adds only the
