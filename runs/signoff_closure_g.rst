@@ -184,3 +184,16 @@ Liberty of every corner, the spare map (14 spares marked used) and the
 abstract check's shape counts differ, and so do the hand-off constraints,
 whose clock insertion for ``clk_core`` moved by about 1 ps (249.5 to 295.3
 ps at SS before, 250.7 to 294.1 after).
+
+Release run
+-----------
+
+``signoff run signoff/rpb.toml --release -j 8`` on this build, in its
+checkout at commit e4e2680, took 69 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 582 s
+   PASS  drc          3 of 3 items passed, 4159 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpb: 30 passed; not applicable: antenna, rebuilt, levels, faults
