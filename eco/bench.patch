@@ -1,7 +1,7 @@
 Tests of RNR_FORCE at CTRL bit 1 and ID 0x52504202 for release 1.3, applied by make to a copy of tb/
 
 diff --git a/tb/rpb_tb.sv b/tb/rpb_tb.sv
-index b3b04bc..0905cd3 100644
+index b3b04bc..504a8b4 100644
 --- a/tb/rpb_tb.sv
 +++ b/tb/rpb_tb.sv
 @@ -34,7 +34,10 @@ module rpb_tb;
@@ -136,6 +136,16 @@ index b3b04bc..0905cd3 100644
    task automatic check_irq_line();
      logic [31:0] status;
      logic [31:0] mask;
+@@ -1552,7 +1624,8 @@ module rpb_tb;
+     test_index = 0;
+     for (int i = 0; i < test_name.len(); i++)
+       test_index = test_index * 31 + 32'(test_name[i]);
+-    fab_period_ns = 2.0137 * period_ns;
++    if (!$value$plusargs("fab_period_ns=%f", fab_period_ns))
++      fab_period_ns = 2.0137 * period_ns;
+     fab_phase_ns = fab_period_ns * real'((32'(seed) * 7919 + test_index) % 997) / 997.0;
+ 
+     for (int t = 0; t < TAGS; t++)
 diff --git a/tb/rpb_tb_tests.svh b/tb/rpb_tb_tests.svh
 index b99ac90..6414e8e 100644
 --- a/tb/rpb_tb_tests.svh
