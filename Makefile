@@ -48,3 +48,28 @@ signoff-early: $(BUILD)/place/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)
+
+# Bench at another speed grade
+# Release 1.3's bench through sign-off's design and bench checks with clk_core
+# at BENCH_PERIOD and clk_fab at BENCH_FAB_PERIOD, on the runs in BENCH_TESTS.
+# An empty BENCH_FAB_PERIOD leaves the fabric at the bench's own ratio to the
+# core. The description is a copy of the release's with those periods.
+BENCH_PERIOD ?= 0.833
+BENCH_FAB_PERIOD ?= 2.0
+BENCH_TESTS ?= workload latency order duplicate malformed window admission drain regs reset_core reset_fab reset_both
+BENCH_PERIOD_DIR ?= $(BUILD)/bench_period/core_$(BENCH_PERIOD)_fab_$(or $(BENCH_FAB_PERIOD),ratio)
+
+BENCH_PERIOD_FILTER := (.clocks[] | select(.port == "clk_core")) |= (.period_ns = $$core | .target_ns = $$core) \
+  | .bench.plusargs |= map(select(capture("test=(?<name>[^ ]+)").name | IN($$tests | split(" ")[]))) \
+  | if (.bench.plusargs | length) == 0 then error("no run of BENCH_TESTS in the description") else . end \
+  | if $$fab == "" then . else \
+      (.clocks[] | select(.port == "clk_fab")) |= (.period_ns = ($$fab | tonumber) | .target_ns = ($$fab | tonumber)) \
+      | .bench.plusargs |= map(. + " +fab_period_ns=" + $$fab) end
+
+.PHONY: bench-period
+bench-period: $(ECO_SRC_STAMP)
+	rm -rf $(BENCH_PERIOD_DIR)
+	mkdir -p $(BENCH_PERIOD_DIR)
+	jq --argjson core '$(BENCH_PERIOD)' --arg fab '$(BENCH_FAB_PERIOD)' --arg tests '$(BENCH_TESTS)' \
+	  '$(BENCH_PERIOD_FILTER)' $(ECO_SRC_DIR)/design.json > $(BENCH_PERIOD_DIR)/design.json
+	signoff run signoff/bench_period.toml -D bench=$(BENCH_PERIOD_DIR) -j $(THREADS) --only design,bench --out $(BENCH_PERIOD_DIR)/signoff

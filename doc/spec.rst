@@ -644,6 +644,8 @@ The self-checking testbench is written from this specification and the interface
 
 Release 1.3's tests are the bench patch in ``eco/``, applied to a copy of ``tb/`` (RTL freeze below). Besides the checks of each run, the bench watches every port in every cycle. For example, ``rsp_tready`` may drop for one cycle only, and only in the third cycle after two first beats were taken back to back, because only first beats read the QP context and the segment map, and the bubble is planned a cycle ahead of the port register.
 
+The bench runs ``clk_fab`` at 2.0137 times the core period of ``+period_ns`` by default, which lets the two clocks drift, and starts it at a phase that follows from the seed and the run's name. A run at another core speed grade sets the fabric period in ns with ``+fab_period_ns``, and the phase rule stays the same (for example ``+period_ns=0.833 +fab_period_ns=2.0`` keeps the fabric at 500 MHz). Release 1.3's bench patch carries the argument, and ``make bench-period`` runs sign-off's bench check in this way.
+
 The sign-off command checks the bench on the RTL and the netlists, and the project's own scripts measure skew, insertion delay, SLVT share, utilization on the L, scan chain lengths and the rules report.
 
 Together the twelve runs take about 2 to 4 seconds of simulation and reach 99.8% of the RTL's lines and 99.0% of its branches, with no exclusion. The four points not reached look unreachable by construction: the slave's default state, the drain's clamp of the landed prefix at 256 beats, and the else arms of the two write-wait counters in the drain memory. In the mutation check the runs catch 29 of 30 mutants drawn over all modules and 20 of 20 in control logic.
