@@ -22,6 +22,7 @@ all: synth
 include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
 -include $(sort $(wildcard flow/views_*.mk))
+-include flow/speed_trial.mk
 -include checks/checks.mk
 -include model/model.mk
 
