@@ -1,4 +1,4 @@
-Tests of RNR_FORCE at CTRL bit 1 and ID 0x52504202 for release 1.3, applied by make to a copy of tb/
+Tests of RNR_FORCE at CTRL bit 1 and ID 0x52504202 for release 1.3, and the fabric period argument for a faster speed grade, applied by make to a copy of tb/
 
 diff --git a/tb/rpb_tb.sv b/tb/rpb_tb.sv
 index b3b04bc..504a8b4 100644
