@@ -515,3 +515,36 @@ Area is the placed standard-cell and macro area as the router reports it.
      - not run
      - 0, and 0 in sign-off's DRC
      - 64,428 (14,876.7 of cells, 170.8 of spares), no cell added or moved
+   * - speed_833 (release 1.3's RTL with clk_core at 833 ps, runs/speed_trial.rst)
+     - 71,858 cells synthesized at 833 ps, 11,393.1 um² of cells; SLVT 6.1% synthesized, 5.8% placed, 6.3% at global route
+     - global route, overflow; the tree stage, -7.5 ps with 80 failing ends (flow's timer)
+     - -9.9 (2 failing ends) / +394.7
+     - -11.5
+     - -9.9
+     - +12.5 (0 failing ends)
+     - not judged
+     - 1
+     - not run
+     - 64,394
+   * - speed_909 (release 1.3's RTL with clk_core at 909 ps, runs/speed_trial.rst)
+     - 71,259 cells synthesized at 909 ps, 11,367.0 um² of cells; SLVT 2.4% synthesized, 7.1% placed, 9.0% at global route
+     - global route, overflow; the tree stage, +24.0 ps (flow's timer)
+     - +14.0 (0 failing ends) / +431.8
+     - 0
+     - +14.0
+     - +29.5 (0 failing ends)
+     - not judged
+     - 1
+     - not run
+     - 64,384
+   * - speed_1000 (the speed trial's reference, release 1.3's RTL at 1000 ps, runs/speed_trial.rst)
+     - 71,877 cells synthesized, 11,428.6 um² of cells; SLVT 2.4% synthesized, 4.3% placed and at global route
+     - global route
+     - +69.2 (0 failing ends) / +398.9
+     - 0
+     - +69.2
+     - +66.6 (0 failing ends)
+     - not run
+     - 0
+     - not run
+     - 64,704
