@@ -159,3 +159,38 @@ Work after the reviews changed the design in five places. Each change was worked
      - serious
      - Each of the four chain groups is written through a constant slice under its own condition. Synthesis gave the same cell count and area (71,021 cells, 11,424.1 um²).
      - every bench run on the rendering, in the mutation check
+
+Faster speed grade
+------------------
+
+The plan's faster speed grade, one layout signed off at 1.0 GHz and at about 1.2 GHz, was reviewed the same way against the testbench and constraints of release 1.3, and four faults were shown. The first is fixed ahead of the grade, and the other three are for the grade's own work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The bench sets the fabric period to 2.0137 times the core period, so at 833 ps the fabric runs at 1.677 ns, faster than its 2.0 ns in the constraints. Sign-off's power check never runs a clock faster than its constraint, so power and IR could not be judged at the grade, and a description with the grade's period fails the bench's clock item.
+     - serious
+     - The bench takes ``+fab_period_ns``, and keeps today's ratio and phases without it.
+     - ``make bench-period`` at 0.833 ns with the fabric at 2.0 ns, all twelve runs (README, Toward a faster speed grade)
+   * - 2
+     - The latency run subtracts a fixed drain latency of 8 cycles, and placement already reads its bound of 8, so a register added in the far leg's read path would read as a placement latency of 9.
+     - serious
+     - The grade is cycle for cycle the same block at its ports, and no stage is added to the drain's or placement's path. The speed trial found no class of path that needs one.
+     - ``test=latency`` and ``test=order`` at 0.833 ns, and at the grade once its RTL exists
+   * - 3
+     - The worst setup end at 1.0 GHz is the reset input into its synchronizer under the 1 ns bound, which does not depend on the period, so a setup target taken from it would bind harder at 1.0 GHz than at the grade.
+     - minor
+     - One setup target for both configurations, with the paths that do not depend on the core period reported once.
+     - both sign-offs of the grade's closing run, not yet run
+   * - 4
+     - With ``tb/pending`` from a locked bench and ``signoff/pending`` both present, the sign-off command refuses to run.
+     - minor
+     - While the bench is locked the project keeps ``tb/pending`` alone.
+     - the lock check in CI, once the bench is locked
