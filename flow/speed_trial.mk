@@ -9,7 +9,14 @@ SPEED_STAGE ?= grt
 
 .PHONY: speed-trial $(addprefix speed-trial-,$(SPEED_PERIODS))
 
-speed-trial: $(addprefix speed-trial-,$(SPEED_PERIODS))
+# Each period is taken as far as it goes, and the target fails at the end if
+# any of them stopped.
+speed-trial:
+	status=0; \
+	for period in $(SPEED_PERIODS); do \
+	  $(MAKE) --no-print-directory speed-trial-$$period || status=1; \
+	done; \
+	exit $$status
 
 # The trial's constraints are the functional ones with clk_core's period alone
 # changed, so port budgets, uncertainty and derates stay in absolute time.
