@@ -12,7 +12,9 @@ Port budgets, uncertainty and the 1 ns bound on crossings and resets stay in
 absolute time, as the plan says, so the trial's constraints are
 ``constraints/func.sdc`` with the one ``create_clock`` line changed.
 
-The commands, at commit 88b5013 with 4 threads:
+The commands, run at commit 88b5013 with 4 threads. ``make speed-trial``
+exits 1, because the global route stage fails on overflow once its database
+is saved, as it does at both periods here:
 
 .. code-block:: sh
 
@@ -23,8 +25,12 @@ The commands, at commit 88b5013 with 4 threads:
    make speed-paths-833                        # path classes at each stage
    make speed-paths-833 SPEED_PATH_STAGES=cts
 
+A clean clone of commit 9bc133f repeated both trials to global route and the
+tree stage, and every stage's timing report came out the same, the 833 ps
+global route's DEF line for line.
+
 Every figure here comes before detailed routing and extraction, and all
-but the last block of the first table come before a clock tree, with ideal
+but the last two rows of the first table come before a clock tree, with ideal
 clocks. They are estimates. The fakeram macros have one timing view for
 every corner, so their figures are estimates as well.
 
