@@ -219,6 +219,110 @@ modes, found 80, and both put the worst at -7 ps.
      - +32.8, 2
      - +17.6, 16
 
+The worst path of each class within 60 ps at the 833 ps tree stage, with
+its cells after the launching register or port (buffers and inverters among
+them), their delay and the wire delay, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Start and end
+     - Slack
+     - Cells (buffers)
+     - Cell delay
+     - Wire delay
+     - Start to end (um)
+   * - Ports
+     - ``u_buffer.write_select[4]`` to ``scan_out[11]``
+     - -7.0
+     - 5 (4)
+     - 180
+     - 60
+     - 236
+   * - Credits
+     - ``u_admit.u_queue.head_malformed`` to ``u_admit.u_credits.held_pending[6]``
+     - +2.0
+     - 15 (4)
+     - 594
+     - 46
+     - 195
+   * - Allocator
+     - ``u_admit.u_queue.head_need[0]`` to ``u_admit.ids_used[6]``
+     - +2.2
+     - 23 (8)
+     - 611
+     - 49
+     - 178
+   * - Other SRAM paths
+     - ``u_match.u_read_context`` ``rd_out[15]`` to ``u_place.wr_next_bank[0]``
+     - +3.3
+     - 15 (4)
+     - 497
+     - 20
+     - 56
+   * - Resets
+     - ``u_reset.u_core.ports_open`` to ``drn_tvalid``
+     - +3.9
+     - 3 (1)
+     - 131
+     - 50
+     - 172
+   * - Ports
+     - ``drn_tready`` to ``u_drain.u_output.spare_count[2]``
+     - +5.6
+     - 8 (2)
+     - 211
+     - 16
+     - 67
+   * - Registers
+     - ``u_regs.u_core.g_counter[10].count[1]`` to ``count[31]``
+     - +17.6
+     - 22 (0)
+     - 639
+     - 3
+     - 5
+   * - Ports
+     - ``u_admit.pub_report`` to ``flow_pub_valid``
+     - +19.4
+     - 5 (3)
+     - 216
+     - 28
+     - 133
+   * - Drain
+     - ``u_drain.slot_limit[2][2]`` to ``u_drain.refresh1_id[3]``
+     - +26.6
+     - 16 (3)
+     - 594
+     - 3
+     - 32
+   * - Far leg SRAMs
+     - bank 4 ``rd_out[251]`` to ``u_buffer.hub_data[251]``
+     - +34.0
+     - 4 (2)
+     - 339
+     - 117
+     - 386
+   * - Free engine
+     - ``u_free.aged[44]`` to ``u_free.aged[7]``
+     - +51.6
+     - 23 (3)
+     - 606
+     - 2
+     - 14
+   * - Match
+     - ``u_match.claimed_row4[15]`` to the placement's clock-gate enable
+     - +56.6
+     - 9 (1)
+     - 330
+     - 84
+     - 315
+
+Wire is under a tenth of the long logic paths, which are chains of 15 to
+23 cells where synthesis wrote a priority search or an adder as a chain. It
+is a fifth to over a quarter of the far leg's read, the ``ports_open`` and
+``scan_out`` outputs and the match's path into placement.
+
 The worst paths of each class, their cause, and what would close them at
 833 ps with every latency at the ports as it is:
 
@@ -238,7 +342,8 @@ tree, from ``u_buffer.write_select[4]``, 236 um from its pin): the stitch
 ends a chain on any flop, so ending each chain on a flop near the left edge
 closes it by the scan order, a floorplan change. The third kind is the
 drain's outputs (``head_data`` into ``drn_tdata``, +35.5 ps at the tree, 512
-ends), which sizing and keeping the head register by the bottom edge close.
+ends) and ``flow_pub_valid`` (+19.4 ps, 133 um from its register), which
+sizing and keeping the registers by their pins close.
 
 **Resets.** The reset input into its synchronizer is bounded at 1 ns from a
 500 ps input delay that counts from the mean clock arrival, so it does not
