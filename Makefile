@@ -27,8 +27,6 @@ include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
 
 # Sign-off
-# The full run reads release 1.3's layout, which the ECO stage writes on the
-# flow's final layout, and the netlist of the changed RTL.
 SIGNOFF_CONFIG := signoff/rpb.toml
 # For instance --record after a run that moves the main figures, or -j 8
 SIGNOFF_ARGS ?=
@@ -36,7 +34,7 @@ SIGNOFF_ARGS ?=
 # The project's own checks run after the command, and each one's failure fails
 # the target, whatever the command's verdict. The area and power breakdown reads
 # the power table that the command leaves in build/signoff/rpb.
-signoff: eco-synth $(SIGNED_DIR)/$(TOP).def $(SIGNED_DIR)/$(TOP).gds
+signoff: synth $(FINAL_STAMP)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in report-breakdown check-rules check-clock check-vt check-scan-shift check-xprop check-spares views-layout views-timing check-abstract check-model; do \
@@ -51,10 +49,10 @@ clean:
 	rm -rf $(BUILD)
 
 # Bench at another speed grade
-# Release 1.3's bench through sign-off's design and bench checks with clk_core
+# The bench through sign-off's design and bench checks with clk_core
 # at BENCH_PERIOD and clk_fab at BENCH_FAB_PERIOD, on the runs in BENCH_TESTS.
 # An empty BENCH_FAB_PERIOD leaves the fabric at the bench's own ratio to the
-# core. The description is a copy of the release's with those periods.
+# core. The description is a copy of design.json with those periods.
 BENCH_PERIOD ?= 0.833
 BENCH_FAB_PERIOD ?= 2.0
 BENCH_TESTS ?= workload latency order duplicate malformed window admission drain regs reset_core reset_fab reset_both
@@ -68,9 +66,9 @@ BENCH_PERIOD_FILTER := (.clocks[] | select(.port == "clk_core")) |= (.period_ns 
       | .bench.plusargs |= map(. + " +fab_period_ns=" + $$fab) end
 
 .PHONY: bench-period
-bench-period: $(ECO_SRC_STAMP)
+bench-period:
 	rm -rf $(BENCH_PERIOD_DIR)
 	mkdir -p $(BENCH_PERIOD_DIR)
 	jq --argjson core '$(BENCH_PERIOD)' --arg fab '$(BENCH_FAB_PERIOD)' --arg tests '$(BENCH_TESTS)' \
-	  '$(BENCH_PERIOD_FILTER)' $(ECO_SRC_DIR)/design.json > $(BENCH_PERIOD_DIR)/design.json
+	  '$(BENCH_PERIOD_FILTER)' design.json > $(BENCH_PERIOD_DIR)/design.json
 	signoff run signoff/bench_period.toml -D bench=$(BENCH_PERIOD_DIR) -j $(THREADS) --only design,bench --out $(BENCH_PERIOD_DIR)/signoff

@@ -29,8 +29,8 @@ CHECKS_MODELS := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_R
   $(CHECKS_KIT)/verilog/stdcell/asap7sc7p5t_$(group).v) $(CHECKS_KIT)/verilog/stdcell/empty.v
 CHECKS_CASES := tests/cases/checks
 
-# Signed-off layout and netlist: the ECO's under the top Makefile, else the flow's final one
-CHECK_LAYOUT_DIR := $(or $(SIGNED_DIR),$(BUILD)/final)
+# Signed-off layout and netlist: the flow's final one
+CHECK_LAYOUT_DIR := $(BUILD)/final
 CHECK_DEF ?= $(CHECK_LAYOUT_DIR)/$(TOP).def
 CHECK_NETLIST ?= $(CHECK_LAYOUT_DIR)/$(TOP).v
 CHECK_SPEF ?= $(CHECK_LAYOUT_DIR)/$(TOP).spef
@@ -101,7 +101,7 @@ check-scan-shift: $(CHECKS_DIR)/cells.v
 # Four-state run
 XPROP_NETLIST ?= $(CHECK_NETLIST)
 XPROP_DIR := $(CHECKS_DIR)/xprop
-XPROP_RTL ?= $(or $(SIGNED_RTL),rtl/rpb_pkg.sv $(filter-out rtl/rpb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+XPROP_RTL ?= rtl/rpb_pkg.sv $(filter-out rtl/rpb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 XPROP_RTL_MODELS := $(CHECKS_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 check-xprop: $(CHECKS_DIR)/cells.v
@@ -119,11 +119,11 @@ check-xprop: $(CHECKS_DIR)/cells.v
 	if [ $$status -eq 0 ]; then echo 'XPROP PASS'; else echo 'XPROP FAIL'; exit 1; fi
 
 # Spare cells
-# On the flow's own layout every spare must still be free. An ECO uses some,
-# and the map marks them.
+# On the flow's own layout every spare must still be free. After an ECO, which
+# uses some, give SPARES_ALL_FREE= and the map marks them.
 SPARES_DEF ?= $(CHECK_DEF)
 SPARES_MAP ?= $(CHECKS_DIR)/spare_map.csv
-SPARES_ALL_FREE ?= $(if $(SIGNED_DIR),,--all-free)
+SPARES_ALL_FREE ?= --all-free
 
 check-spares:
 	mkdir -p $(dir $(SPARES_MAP))

@@ -105,48 +105,15 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	touch $@
 
-# Release 1.3: a change of function on the frozen design
-# rtl/, tb/ and the flow stay as they were at release 1.2, so the stages above
-# rebuild its database. The RTL and bench changes are patches in eco/, applied
-# to a copy, and the layout takes the change through spare cells alone.
-ECO_SRC_DIR := $(BUILD)/eco_src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_SRC_STAMP := $(call stamp_of,$(ECO_SRC_DIR),$(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) design.json $(ECO_PATCHES),)
-ECO_RTL_FILES := $(addprefix $(ECO_SRC_DIR)/,$(RTL_FILES))
-ECO_SYNTH_BUILD := $(BUILD)/eco_synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_BUILD)/synth/$(TOP).v
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_SRC_STAMP)
-
-# The sign-off description of the copy is design.json with its rtl/ and tb/
-# paths moved into the copy.
-$(ECO_SRC_STAMP): $(ECO_PATCHES)
-	rm -rf $(ECO_SRC_DIR)
-	mkdir -p $(ECO_SRC_DIR)
-	cp -r rtl tb $(ECO_SRC_DIR)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -d $(ECO_SRC_DIR) --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
-	done
-	sed -E 's#"(rtl|tb)/#"$(ECO_SRC_DIR)/\1/#; s#^( *)"tb"#\1"$(ECO_SRC_DIR)/tb"#' design.json > $(ECO_SRC_DIR)/design.json
-	! grep -E '"(rtl|tb)[/"]' $(ECO_SRC_DIR)/design.json
-	touch $@
-
-# Synthesis of the changed RTL with the release's settings, in a build folder of its own
-eco-synth: $(ECO_SRC_STAMP)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_SYNTH_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
-
 # Metal-only ECO
 # Applies the change file ECO_CHANGE through spare cells to the routed block,
 # in a folder of its own. It starts from the flow's final stage, or from the
-# routed folder ECO_FROM (which holds rpb_top.odb and its stamp). By default
-# it is release 1.3's patch on release 1.2's final layout, which is then the
-# layout that sign-off judges and the views are written from.
-ECO_CHANGE ?= eco/release_1_3.eco
+# routed folder ECO_FROM (which holds rpb_top.odb and its stamp). Sign-off and
+# the views read the flow's final layout.
+ECO_CHANGE ?=
 ECO_FROM ?=
 ECO_DIR := $(BUILD)/eco
-SIGNED_DIR := $(ECO_DIR)
-SIGNED_RTL := $(ECO_RTL_FILES)
+SIGNED_DIR := $(FINAL_DIR)
 ECO_START := $(or $(ECO_FROM),$(FINAL_DIR))
 ECO_START_STAMP := $(if $(ECO_FROM),$(wildcard $(ECO_FROM)/stamp.*),$(FINAL_STAMP))
 ECO_STAMP := $(call stamp_of,$(ECO_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings/cts.tcl \
@@ -159,20 +126,15 @@ eco: $(ECO_STAMP)
 
 $(addprefix $(ECO_DIR)/$(TOP).,odb def v sdc spef gds): $(ECO_STAMP)
 
-# On the flow's own final layout, the stage first holds it to release 1.2's
-# digest, taken from a build of release 1.2's commit.
-ECO_BASE_DIGEST := eco/release_1_2.sha256
-
 # The first session makes the change and writes the patched DEF. Each patch
 # net keeps the wires that still serve it, and the scratch session routes the
 # rest of it with every other net held as special wires. The last session puts
 # those wires on the start database with the same edits. Any net outside the
 # patch whose wires differ from the start fails the stage, and so does a patch
 # net whose wires above the top layer changed.
-$(ECO_STAMP): $(ECO_START_STAMP) $(ECO_CHANGE) $(ECO_BASE_DIGEST)
+$(ECO_STAMP): $(ECO_START_STAMP) $(ECO_CHANGE)
+	@test -n "$(ECO_CHANGE)" || { echo "eco: give the change file as ECO_CHANGE"; exit 1; }
 	@test -n "$(ECO_START_STAMP)" || { echo "eco: $(ECO_START) has no stamp of a finished stage"; exit 1; }
-	$(if $(ECO_FROM),,sed 's#build/rpb/#$(BUILD)/#' $(ECO_BASE_DIGEST) | sha256sum -c - \
-	  || { echo "eco: $(FINAL_DIR)/$(TOP).def is not release 1.2's final layout"; exit 1; })
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)/scratch
 	start=$$(date +%s); \
@@ -237,7 +199,7 @@ grt-pictures:
 
 # The signed-off L with its notch, the used spares and every signal pin in its port group's colour
 .PHONY: layout-picture
-layout-picture: $(ECO_STAMP)
+layout-picture: $(FINAL_STAMP)
 	python3 flow/layout_picture.py --def $(SIGNED_DIR)/$(TOP).def --lef $(MACRO_LEFS) \
 	  --out $(SIGNED_DIR)/$(TOP)_pins.png
 

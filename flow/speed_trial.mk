@@ -1,6 +1,6 @@
-# Speed trial: release 1.3's RTL synthesized, placed and routed globally with
-# clk_core at another period, each in a build folder of its own
-# (runs/speed_trial.rst). Release 1.3's own build and sign-off are untouched.
+# Speed trial: the RTL synthesized, placed and routed globally with clk_core
+# at another period, each in a build folder of its own (runs/speed_trial.rst).
+# The main build and sign-off are untouched.
 
 SPEED_PERIODS ?= 833 909
 SPEED_THREADS ?= 4
@@ -28,8 +28,8 @@ $(BUILD)/speed_%/func.sdc: constraints/func.sdc
 # Global route fails on overflow once its database is saved, and the trial
 # records that, so the paths are reported either way.
 define speed_trial_rule
-speed-trial-$(1): $(ECO_SRC_STAMP) $(BUILD)/speed_$(1)/func.sdc
-	$$(MAKE) --no-print-directory $(SPEED_STAGE) BUILD=$(BUILD)/speed_$(1) RTL_FILES="$(ECO_RTL_FILES)" \
+speed-trial-$(1): $(BUILD)/speed_$(1)/func.sdc
+	$$(MAKE) --no-print-directory $(SPEED_STAGE) BUILD=$(BUILD)/speed_$(1) \
 	  SYNTH_SDC=$(BUILD)/speed_$(1)/func.sdc FLOW_SDC=$(BUILD)/speed_$(1)/func.sdc PNR_THREADS=$(SPEED_THREADS)
 endef
 $(foreach period,$(SPEED_PERIODS),$(eval $(call speed_trial_rule,$(period))))

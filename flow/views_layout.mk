@@ -1,7 +1,7 @@
 # Hand-off views of the layout: GDS, LEF abstract, netlists and the rules report
 
 VIEWS_DIR := $(BUILD)/views
-VIEWS_FINAL := $(or $(SIGNED_DIR),$(FINAL_DIR))
+VIEWS_FINAL := $(FINAL_DIR)
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(TOP).,gds lef v physical.v rules.txt abstract_check.txt spares.csv)
 ABSTRACT_INPUTS := flow/abstract.py flow/settings.py checks/layout.py checks/rules.py checks/library.py \
   $(addprefix flow/settings/,kit.tcl rules.tcl detail.tcl power.tcl)

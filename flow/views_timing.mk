@@ -7,8 +7,8 @@ TIMING_MODES := func shift
 
 # The routed database that the views are written from. TIMING_FROM= takes
 # the signed-off layout as it stands, without asking the flow to bring it up to date.
-TIMING_FROM ?= $(if $(SIGNED_DIR),$(ECO_STAMP),$(FINAL_STAMP))
-TIMING_DB := $(or $(SIGNED_DIR),$(BUILD)/final)/$(TOP).odb
+TIMING_FROM ?= $(FINAL_STAMP)
+TIMING_DB := $(BUILD)/final/$(TOP).odb
 
 TIMING_SCRIPTS := flow/views_timing.tcl flow/settings/kit.tcl flow/settings/detail.tcl $(PNR_HOOKS)
 TIMING_MODEL_SDC := $(TIMING_WORK_DIR)/func_model.sdc

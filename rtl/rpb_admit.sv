@@ -25,6 +25,7 @@ module rpb_admit
 
   // registers
   input  logic                          admit_enable,
+  input  logic                          rnr_force,
   input  logic [8:0]                    floor,
   output logic [8:0]                    status_free,
   output logic [6:0]                    status_ids_used,
@@ -384,6 +385,7 @@ module rpb_admit
     .descriptor_dropped (drop),
     .total_free         (total_free),
     .floor              (floor),
+    .rnr_force          (rnr_force),
     .flow_credit        (flow_credit),
     .flow_rnr           (flow_rnr),
     .below_floor        (below_floor),

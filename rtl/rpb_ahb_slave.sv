@@ -28,7 +28,7 @@ module rpb_ahb_slave (
   input  logic [31:0] response_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5250_4201;
+  localparam logic [31:0] ID_VALUE = 32'h5250_4202;
 
   // A fabric reset reaches this logic through its synchronizer a few cycles
   // after the pin falls, while the bus master is already in reset and drives

@@ -10,6 +10,7 @@ module rpb_credits
   input  logic                   descriptor_dropped,
   input  logic [SEG_COUNT_W-1:0] total_free,
   input  logic [8:0]             floor,
+  input  logic                   rnr_force,
 
   output logic                   flow_credit,
   output logic                   flow_rnr,
@@ -28,8 +29,9 @@ module rpb_credits
 
   assign arriving = 2'(id_return) + 2'(descriptor_dropped);
   // A credit goes out from a register, so we decide it against the floor
-  // state that flow_rnr will show in the same cycle.
-  assign below_next = (total_free < SEG_COUNT_W'(floor));
+  // state that flow_rnr will show in the same cycle. RNR_FORCE acts as a
+  // floor that no free count reaches.
+  assign below_next = (total_free < SEG_COUNT_W'(floor)) || rnr_force;
   assign send = (due != '0) && !below_next && ports_en;
   assign due_next = due + 7'(arriving) - 7'(send);
 

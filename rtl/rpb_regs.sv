@@ -27,6 +27,7 @@ module rpb_regs
   input  logic [6:0]        status_ids_used,
   input  logic              status_rnr,
   output logic              admit_enable,
+  output logic              rnr_force,
   output logic [8:0]        floor
 );
 
@@ -97,6 +98,7 @@ module rpb_regs
     .status_ids_used (status_ids_used),
     .status_rnr      (status_rnr),
     .admit_enable    (admit_enable),
+    .rnr_force       (rnr_force),
     .floor           (floor),
     .irq             (irq_core)
   );

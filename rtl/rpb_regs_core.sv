@@ -23,6 +23,7 @@ module rpb_regs_core
   input  logic [6:0]        status_ids_used,
   input  logic              status_rnr,
   output logic              admit_enable,
+  output logic              rnr_force,
   output logic [8:0]        floor,
   output logic              irq
 );
@@ -85,7 +86,7 @@ module rpb_regs_core
   always_comb begin
     read_value = 32'd0;
     case (access_word)
-      WORD_CTRL: read_value[0] = admit_enable;
+      WORD_CTRL: read_value[1:0] = {rnr_force, admit_enable};
       WORD_FLOOR: read_value[8:0] = floor;
       WORD_STATUS: begin
         read_value[8:0] = status_free;
@@ -116,11 +117,12 @@ module rpb_regs_core
   always_ff @(posedge clk) begin
     if (rst) begin
       admit_enable <= 1'b1;
+      rnr_force <= 1'b0;
       floor <= 9'd0;
       irq_mask <= '0;
     end else if (write_strobe) begin
       case (access_word)
-        WORD_CTRL: admit_enable <= access_wdata[0];
+        WORD_CTRL: {rnr_force, admit_enable} <= access_wdata[1:0];
         WORD_FLOOR: floor <= access_wdata[8:0];
         WORD_IRQ_MASK: irq_mask <= access_wdata[IRQ_BITS-1:0];
         default: ;

@@ -70,6 +70,7 @@ module rpb_top
 
   // registers
   logic                          admit_enable;
+  logic                          rnr_force;
   logic [8:0]                    floor;
   logic [8:0]                    status_free;
   logic [6:0]                    status_ids_used;
@@ -199,6 +200,7 @@ module rpb_top
     .flow_slot_free  (flow_slot_free),
     .flow_slot_qp    (flow_slot_qp),
     .admit_enable    (admit_enable),
+    .rnr_force       (rnr_force),
     .floor           (floor),
     .status_free     (status_free),
     .status_ids_used (status_ids_used),
@@ -455,6 +457,7 @@ module rpb_top
     .status_ids_used (status_ids_used),
     .status_rnr      (status_rnr),
     .admit_enable    (admit_enable),
+    .rnr_force       (rnr_force),
     .floor           (floor)
   );
 

@@ -1,4 +1,4 @@
-# Release 1.3's bench at another core period, for make bench-period
+# The bench at another core period, for make bench-period
 
 include = "signoff/rpb.limits.toml"
 name = "bench_period"

@@ -1,28 +1,17 @@
 # Molecule-RPB sign-off, one flat level
 
 include = "signoff/rpb.limits.toml"
-# Release 1.3: the frozen design with the patches in eco/, as make eco-src copies it
-design = "build/rpb/eco_src/design.json"
+design = "design.json"
 
 # Twice every tool's time-out. On closing run closure_c the clock and exception
 # checks' audit of every port's paths in func at SS took about 55 of its 60
 # minutes, and on a trial run with other jobs on the machine it timed out.
 patience = 2
 
-# The layout is release 1.2's final one with the ECO stage's patch through
-# spare cells, and synth is the netlist of the changed RTL.
 [files]
-synth = "build/rpb/eco_synth/synth/rpb_top.v"
-def = "build/rpb/eco/rpb_top.def"
-gds = "build/rpb/eco/rpb_top.gds"
-
-# Only the lower metal and via masks may change from release 1.2's final
-# layout: M6 to M9 and the vias between them are held as well.
-[frozen]
-start = "build/rpb/final/rpb_top.def"
-keep = ["base_layers", "placement", "pins", "outline"]
-layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "release 1.3 changes release 1.2's layout in metal alone, through its spare cells"
+synth = "build/rpb/synth/rpb_top.v"
+def = "build/rpb/final/rpb_top.def"
+gds = "build/rpb/final/rpb_top.gds"
 
 # Modes
 [[mode]]

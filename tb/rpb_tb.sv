@@ -34,7 +34,10 @@ module rpb_tb;
   localparam logic [11:0] A_IRQ_MASK = 12'h014;
   localparam logic [11:0] A_CNT_CLEAR = 12'h018;
   localparam logic [11:0] A_COUNTER = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h52504201;
+  localparam logic [31:0] ID_VALUE = 32'h52504202;
+
+  localparam logic [31:0] CTRL_ADMIT_EN = 32'h1;
+  localparam logic [31:0] CTRL_RNR_FORCE = 32'h2;
 
   localparam int IRQ_DESC_DROPPED = 0;
   localparam int IRQ_DUPLICATE = 1;
@@ -329,6 +332,19 @@ module rpb_tb;
   logic [4:0] irq_must = '0;
   logic [4:0] irq_may = '0;
   bit floor_active = 1'b0;
+  bit force_active = 1'b0;
+  bit force_on = 1'b0;
+
+  // Receiver-not-ready edges and logged credits
+  logic rnr_last = 1'b1;
+  int rnr_rises = 0;
+  int rnr_falls = 0;
+  int rnr_rise_cycle = -1;
+  int rnr_fall_cycle = -1;
+  real rnr_rise_ns = 0.0;
+  real rnr_fall_ns = 0.0;
+  bit credit_logging = 1'b0;
+  int credit_log [$];
 
   // Figures
   int land_count = 0;
@@ -672,6 +688,8 @@ module rpb_tb;
   function automatic void on_credit();
     credits++;
     credit_total++;
+    if (credit_logging)
+      credit_log.push_back(cycle);
     if (credit_total > READS + malformed_descs + good_acks)
       fail($sformatf("credit %0d over-issued: %0d after reset, %0d malformed descriptors, %0d reads retired",
                      credit_total, READS, malformed_descs, good_acks));
@@ -929,8 +947,26 @@ module rpb_tb;
     end else begin
       rsp_low_last = 1'b0;
     end
-    if (!floor_active && flow_rnr === 1'b1)
-      fail("flow_rnr high with FLOOR at 0");
+    if (!floor_active && !force_active && flow_rnr === 1'b1)
+      fail("flow_rnr high with FLOOR at 0 and CTRL.RNR_FORCE clear");
+    if (force_on && flow_rnr !== 1'b1)
+      fail("flow_rnr low with CTRL.RNR_FORCE set");
+    // A credit is decided against the floor state that flow_rnr shows in its cycle.
+    if (flow_credit === 1'b1 && flow_rnr === 1'b1)
+      fail("flow_credit pulse while flow_rnr is high");
+
+    // receiver-not-ready edges
+    if (flow_rnr === 1'b1 && rnr_last !== 1'b1) begin
+      rnr_rises++;
+      rnr_rise_cycle = cycle;
+      rnr_rise_ns = $realtime;
+    end
+    if (flow_rnr === 1'b0 && rnr_last === 1'b1) begin
+      rnr_falls++;
+      rnr_fall_cycle = cycle;
+      rnr_fall_ns = $realtime;
+    end
+    rnr_last = flow_rnr;
   endfunction
 
   function automatic void closed_checks();
@@ -1145,6 +1181,9 @@ module rpb_tb;
     irq_must = '0;
     irq_may = '0;
     floor_active = 1'b0;
+    force_active = 1'b0;
+    force_on = 1'b0;
+    rnr_last = 1'b1;
   endfunction
 
   task automatic core_reset_assert();
@@ -1422,15 +1461,48 @@ module rpb_tb;
       fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", name, data, want, mask));
   endtask
 
+  // A FLOOR above the free count raises flow_rnr before the write is answered, so the
+  // watcher allows it from the start of the write.
   task automatic set_floor(input int value);
-    reg_write(A_FLOOR, 32'(value));
     if (value != 0)
       floor_active = 1'b1;
-    else begin
+    reg_write(A_FLOOR, 32'(value));
+    if (value == 0) begin
       wait_cycles(16);
       floor_active = 1'b0;
     end
   endtask
+
+  // RNR_FORCE may act from the start of its write, and surely acts once the write is answered.
+  task automatic write_ctrl(input logic [31:0] value);
+    if (value[1])
+      force_active = 1'b1;
+    else
+      force_on = 1'b0;
+    reg_write(A_CTRL, value);
+    if (value[1])
+      force_on = 1'b1;
+    else begin
+      wait_cycles(16);
+      force_active = 1'b0;
+    end
+  endtask
+
+  // Checks that the logged credits are n pulses in consecutive cycles, and returns the cycle of the first.
+  function automatic int logged_burst(input int n, input string what);
+    if (credit_log.size() != n) begin
+      fail($sformatf("%0d credits %s, expected %0d", credit_log.size(), what, n));
+      return (credit_log.size() > 0) ? credit_log[0] : -1;
+    end
+    for (int i = 1; i < n; i++) begin
+      if (credit_log[i] != credit_log[0] + i) begin
+        fail($sformatf("credit %0d of %0d %s came %0d cycles after the first, not one per cycle",
+                       i + 1, n, what, credit_log[i] - credit_log[0]));
+        break;
+      end
+    end
+    return (n > 0) ? credit_log[0] : -1;
+  endfunction
 
   task automatic check_irq_line();
     logic [31:0] status;
@@ -1552,7 +1624,8 @@ module rpb_tb;
     test_index = 0;
     for (int i = 0; i < test_name.len(); i++)
       test_index = test_index * 31 + 32'(test_name[i]);
-    fab_period_ns = 2.0137 * period_ns;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period_ns))
+      fab_period_ns = 2.0137 * period_ns;
     fab_phase_ns = fab_period_ns * real'((32'(seed) * 7919 + test_index) % 997) / 997.0;
 
     for (int t = 0; t < TAGS; t++)
