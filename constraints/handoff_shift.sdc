@@ -32,9 +32,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core_registers clk_fab_registers}
 # Propagated clock ports, as in the functional mode
 set_propagated_clock [get_clocks {clk_core clk_fab}]
 
-# Shift holds scan_en and scan_mode at 1.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan_mode at 1, and scan_en at 1 at the scan flops' SE pins.
+# The clock gates' test enables see scan_en as a tester input, because held at
+# 1 there the kit's clock gate passes no rising edge to the registers below it.
 set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # Loads
 # As in the functional mode, 8 fF on every output and a BUFx4 on every input
@@ -51,8 +53,8 @@ set core [list -clock clk_core_registers]
 set fab [list -clock clk_fab_registers]
 
 # Scan chains
-set_input_delay {*}$core -max 2500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -max 2500 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core -max 2500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

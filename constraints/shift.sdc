@@ -15,11 +15,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift holds scan_en at 1, which selects the scan input of every scan flop and
-# opens every clock gate, and scan_mode at 1, which lets the reset ports act
-# directly instead of through their synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan_mode at 1, which lets the reset ports act directly instead
+# of through their synchronizers, and scan_en at 1, which selects the scan
+# input of every scan flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_mode]
+
+# scan_en is held at the scan flops' SE pins alone, and reaches the clock gates'
+# test enables as a tester input. Held at 1 on a gate's SE, the kit's clock gate
+# keeps only its conditional arc for the falling output, so no rising edge would
+# reach the registers below the gate and their chain hops would go untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # Tester drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -40,8 +45,8 @@ set core [at_mean_arrival clk_core]
 set fab [at_mean_arrival clk_fab]
 
 # Scan chains
-set_input_delay {*}$core -max 2500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -max 2500 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core -max 2500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

@@ -30,7 +30,8 @@ foreach corner {slow fast} {
 # the balancing tries to bring the fabric tree to the core tree's latency.
 # A third mode, for the flow only, leaves the ports that case analysis holds
 # free and has no clocks. Its one scene, at the slow corner, gives the slews of
-# the scan_en and scan_mode trees, which both sign-off modes hold constant.
+# the scan_en and scan_mode trees, which both sign-off modes hold constant at
+# the flops.
 set case_free_sdc [file join [file dirname [file normalize [info script]]] case_free.sdc]
 set mode_scenes {}
 proc read_modes {{modes {func shift case_free}}} {
