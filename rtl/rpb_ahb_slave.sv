@@ -2,7 +2,8 @@
 // every other register is reached through a four-phase request and
 // acknowledge with the core side, with the word, write flag and write data
 // held in our flops until the acknowledge returns. A core that is in reset,
-// or that goes into reset during the handshake, gets the two-cycle ERROR.
+// or that goes into reset during the handshake, gets the two-cycle ERROR, and
+// so does a data phase that the bus gave us while our own logic was in reset.
 module rpb_ahb_slave (
   input  logic        clk,
   input  logic        rst,
@@ -59,6 +60,10 @@ module rpb_ahb_slave (
   logic        hresp_q;
   logic [31:0] hrdata_q;
   logic [2:0]  settle;
+  logic        owed;
+  logic        taken;
+  logic        orphan;
+  logic        adopt;
 
   // address phase decode
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && ports_en;
@@ -68,13 +73,40 @@ module rpb_ahb_slave (
   assign is_id = (word == 5'd0);
   assign accepting = (state == IDLE) || (state == ERROR_SECOND);
 
+  // The bus hands us a data phase whenever it samples our address phase,
+  // whatever our reset or port enable. owed follows the bus alone, so it has
+  // no reset. taken is the same record kept by our logic, which a fabric reset
+  // clears. A phase that is owed but not taken was either presented while we
+  // were in reset or cut by the reset, and it ends with the ERROR response
+  // once the ports open.
+  always_ff @(posedge clk) begin
+    if (ahb_hready) begin
+      owed <= ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  assign orphan = owed && !taken;
+  assign adopt = accepting && orphan && ports_en;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else if (adopt) begin
+      taken <= 1'b1;
+    end else if (ahb_hready) begin
+      taken <= transfer;
+    end
+  end
+
   // transfer state
   always_comb begin
     state_next = state;
     case (state)
       IDLE, ERROR_SECOND: begin
         state_next = IDLE;
-        if (transfer) begin
+        if (adopt) begin
+          state_next = ERROR_FIRST;
+        end else if (transfer) begin
           if (!legal || (!is_id && core_in_reset)) begin
             state_next = ERROR_FIRST;
           end else if (!is_id) begin
@@ -151,8 +183,9 @@ module rpb_ahb_slave (
   end
 
   // The bus waits while our side is in reset, so a transfer that is
-  // presented then is taken once the ports open rather than dropped.
-  assign ahb_hreadyout = hreadyout_q && ports_en;
+  // presented then is taken once the ports open rather than dropped. An
+  // orphan phase holds the bus until its ERROR response.
+  assign ahb_hreadyout = hreadyout_q && ports_en && !orphan;
   assign ahb_hresp = hresp_q;
   assign ahb_hrdata = hrdata_q;
 
