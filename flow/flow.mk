@@ -17,6 +17,7 @@ PLACE_DIR := $(BUILD)/place
 GRT_DIR := $(BUILD)/grt
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ROUTE_ECO_DIR := $(BUILD)/route_eco
 FINAL_DIR := $(BUILD)/final
 
 FLOORPLAN_STAMP := $(call stamp_of,$(FLOORPLAN_DIR),$(FLOW_COMMON) $(FLOW_SDC) flow/floorplan.py \
@@ -30,9 +31,11 @@ CTS_STAMP := $(call stamp_of,$(CTS_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_
   flow/repair.tcl flow/report.tcl $(PNR_HOOKS),$(PLACE_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
 ROUTE_STAMP := $(call stamp_of,$(ROUTE_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings/cts.tcl flow/settings/detail.tcl flow/route.tcl flow/corners.tcl flow/case_free.sdc flow/padding.tcl \
   flow/repair.tcl flow/report.tcl $(PNR_HOOKS),$(CTS_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
-FINAL_STAMP := $(call stamp_of,$(FINAL_DIR),flow/gds.py flow/settings/kit.tcl,$(ROUTE_STAMP))
+ROUTE_ECO_STAMP := $(call stamp_of,$(ROUTE_ECO_DIR),$(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings/cts.tcl flow/settings/detail.tcl flow/route_eco.tcl flow/corners.tcl flow/case_free.sdc flow/padding.tcl \
+  flow/repair.tcl flow/report.tcl $(PNR_HOOKS),$(ROUTE_STAMP) $(PNR_VERSION) threads=$(PNR_THREADS))
+FINAL_STAMP := $(call stamp_of,$(FINAL_DIR),flow/gds.py flow/settings/kit.tcl,$(ROUTE_ECO_STAMP))
 
-.PHONY: floorplan place grt cts route final check-floorplan pictures
+.PHONY: floorplan place grt cts route route-eco final check-floorplan pictures
 
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
@@ -43,6 +46,8 @@ cts: $(CTS_STAMP)
 	@cat $(CTS_DIR)/timing.txt $(CTS_DIR)/hold.txt
 route: $(ROUTE_STAMP)
 	@cat $(ROUTE_DIR)/timing.txt $(ROUTE_DIR)/hold.txt
+route-eco: $(ROUTE_ECO_STAMP)
+
 final: $(FINAL_STAMP)
 
 $(FLOORPLAN_DIR)/$(TOP).def $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_STAMP)
@@ -95,12 +100,22 @@ $(ROUTE_STAMP): $(CTS_STAMP)
 	  || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	touch $@
 
-# The final database, netlist and DEF come from the routed stage; the GDS is
+# Hold ECO on the routed database
+$(ROUTE_ECO_STAMP): $(ROUTE_STAMP)
+	rm -rf $(ROUTE_ECO_DIR)
+	mkdir -p $(ROUTE_ECO_DIR)
+	RPB_OUT=$(ROUTE_ECO_DIR) RPB_IN=$(ROUTE_DIR)/$(TOP).odb RPB_SDC=$(FLOW_SDC) RPB_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
+	  $(call pnr_run,flow/route_eco.tcl,$(ROUTE_ECO_DIR)/route_eco.log) > /dev/null \
+	  || { tail -20 $(ROUTE_ECO_DIR)/route_eco.log; exit 1; }
+	cat $(ROUTE_ECO_DIR)/route_eco.txt
+	touch $@
+
+# The final database, netlist and DEF come from the hold ECO; the GDS is
 # merged from the DEF with the kit's cell layouts.
-$(FINAL_STAMP): $(ROUTE_STAMP)
+$(FINAL_STAMP): $(ROUTE_ECO_STAMP)
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	cp $(addprefix $(ROUTE_DIR)/$(TOP).,odb def v sdc spef) $(FINAL_DIR)/
+	cp $(addprefix $(ROUTE_ECO_DIR)/$(TOP).,odb def v sdc spef) $(FINAL_DIR)/
 	python3 flow/gds.py --def $(FINAL_DIR)/$(TOP).def --out $(FINAL_DIR)/$(TOP).gds --work $(FINAL_DIR)/gds \
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	touch $@
