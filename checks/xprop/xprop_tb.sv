@@ -49,6 +49,7 @@ module xprop_tb;
   logic [31:0] ahb_hwdata = '0;
   wire [31:0] ahb_hrdata;
   wire ahb_hreadyout;
+  wire ahb_hready;
   wire ahb_hresp;
   wire ahb_irq;
   wire [11:0] scan_out;
@@ -64,10 +65,23 @@ module xprop_tb;
     .drn_tlast(drn_tlast), .drn_tid(drn_tid), .drn_tuser(drn_tuser),
     .ack_valid(ack_valid), .ack_handle(ack_handle),
     .ahb_hsel(ahb_hsel), .ahb_haddr(ahb_haddr), .ahb_htrans(ahb_htrans), .ahb_hwrite(ahb_hwrite),
-    .ahb_hsize(ahb_hsize), .ahb_hready(ahb_hreadyout), .ahb_hwdata(ahb_hwdata), .ahb_hrdata(ahb_hrdata),
+    .ahb_hsize(ahb_hsize), .ahb_hready(ahb_hready), .ahb_hwdata(ahb_hwdata), .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout), .ahb_hresp(ahb_hresp), .ahb_irq(ahb_irq),
     .scan_en(1'b0), .scan_mode(1'b0), .scan_in(12'h000), .scan_out(scan_out)
   );
+
+  // Bus ready
+  // The interconnect's HREADY follows the slave that owns the data phase, and
+  // is its default slave's high ready until a transfer to this slave has been
+  // taken. The slave's record of the data phase that it owes has no reset and
+  // takes its value at the first fabric edge with HREADY high.
+  logic data_phase_ours = 1'b0;
+  assign ahb_hready = data_phase_ours ? ahb_hreadyout : 1'b1;
+  always @(posedge clk_fab) begin
+    if (ahb_hready) begin
+      data_phase_ours <= ahb_hsel && ahb_htrans[1];
+    end
+  end
 
   // Clocks
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
