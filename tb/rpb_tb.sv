@@ -47,6 +47,7 @@ module rpb_tb;
 
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
+  localparam int RESP_TIMEOUT = 3;
 
   // Read states, in lifecycle order up to ST_RETIRED
   localparam int ST_NEW = 0;
@@ -141,8 +142,6 @@ module rpb_tb;
   logic [11:0]  scan_in = '0;
   logic [11:0]  scan_out;
 
-  assign ahb_hready = ahb_hreadyout;
-
   rpb_top dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
@@ -198,6 +197,7 @@ module rpb_tb;
     .hwrite    (ahb_hwrite),
     .hsize     (ahb_hsize),
     .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
     .hrdata    (ahb_hrdata),
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp)
@@ -1680,7 +1680,10 @@ module rpb_tb;
       "drain": test_drain();
       "regs": test_regs();
       "reset_core": test_reset_core();
-      "reset_fab": test_reset_fab();
+      "reset_fab": begin
+        test_reset_fab();
+        test_ahb_reset();
+      end
       "reset_both": test_reset_both();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -10,6 +10,7 @@ module rpb_tb_ahb (
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
+  output logic        hready,
   input  logic [31:0] hrdata,
   input  logic        hreadyout,
   input  logic        hresp
@@ -28,8 +29,14 @@ module rpb_tb_ahb (
   bit started = 1'b0;
   int quiet = 0;
 
+  // Ready of another slave or of the default slave, which ends its data phase at once
+  bit other_slave = 1'b0;
+
+  assign hready = other_slave ? 1'b1 : hreadyout;
+
   task automatic idle();
     active = 1'b0;
+    other_slave = 1'b0;
     hsel = 1'b0;
     htrans = 2'b00;
     haddr = 12'h000;
@@ -38,7 +45,14 @@ module rpb_tb_ahb (
     hwdata = 32'h0;
   endtask
 
-  initial idle();
+  // The interconnect's default ready drives the bus until the first fabric reset ends, so
+  // the slave's record of an owed data phase, which has no reset, starts clear.
+  initial begin
+    idle();
+    other_slave = 1'b1;
+    @(posedge rst_n);
+    other_slave = 1'b0;
+  end
 
   task automatic report(input string text);
     errors++;
@@ -138,6 +152,96 @@ module rpb_tb_ahb (
     end
 
     @(negedge clk or negedge rst_n);
+    idle();
+  endtask
+
+  // Step-by-step transfer for a master that is not reset with the slave
+
+  task automatic start_address(input logic [11:0] addr, input logic write, input bit after_other_slave);
+    @(negedge clk);
+    transfers++;
+    active = 1'b1;
+    other_slave = after_other_slave;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = addr;
+    hwrite = write;
+    hsize = 3'd2;
+  endtask
+
+  // Returns at the rising edge that ends the address phase.
+  task automatic finish_address(output int status);
+    int cycles;
+    cycles = 0;
+    status = RESP_OKAY;
+    forever begin
+      @(posedge clk);
+      if (hready === 1'b1)
+        return;
+      cycles++;
+      if (cycles > TIMEOUT_CYCLES) begin
+        report($sformatf("address phase at 0x%03h never accepted", haddr));
+        status = RESP_TIMEOUT;
+        return;
+      end
+    end
+  endtask
+
+  // Data phase of the address phase that ended at the last rising edge. It is this
+  // slave's, so the bus ready follows hreadyout, and it runs on through a fabric reset.
+  task automatic owed_data_phase(input logic [31:0] wdata, input int limit, output logic [31:0] rdata,
+                                 output int status, output int waits);
+    logic [11:0] addr;
+    bit error_first;
+
+    addr = haddr;
+    rdata = 32'h0;
+    waits = 0;
+    status = RESP_TIMEOUT;
+    @(negedge clk);
+    other_slave = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = wdata;
+
+    error_first = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (hreadyout === 1'b1) begin
+        if (hresp === 1'b1) begin
+          if (!error_first)
+            report($sformatf("ERROR at 0x%03h without its first cycle", addr));
+          status = RESP_ERROR;
+        end else if (hresp === 1'b0) begin
+          if (error_first)
+            report($sformatf("ERROR at 0x%03h ended with OKAY", addr));
+          status = RESP_OKAY;
+        end else begin
+          report($sformatf("hresp unknown at 0x%03h", addr));
+          status = RESP_ERROR;
+        end
+        rdata = hrdata;
+        break;
+      end
+      if (hreadyout !== 1'b0)
+        report($sformatf("hreadyout unknown at 0x%03h", addr));
+      if (hresp === 1'b1) begin
+        if (error_first)
+          report($sformatf("ERROR at 0x%03h held low for more than one cycle", addr));
+        error_first = 1'b1;
+      end else if (error_first) begin
+        report($sformatf("ERROR at 0x%03h dropped hresp before its second cycle", addr));
+        error_first = 1'b0;
+      end
+      waits++;
+      if (waits > limit) begin
+        report($sformatf("data phase at 0x%03h never ended", addr));
+        break;
+      end
+    end
+
+    @(negedge clk);
     idle();
   endtask
 

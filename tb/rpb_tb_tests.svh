@@ -2004,3 +2004,180 @@
     wait_fab(4);
     quiesce_and_check();
   endtask
+
+  // ------------------------------------------------------------------
+  // Register bus across fabric resets
+
+  int owed_count = 0;
+  int owed_okay = 0;
+  int owed_error = 0;
+  int owed_bad = 0;
+
+  function automatic string access_kind(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // Judges one data phase that the slave owed. OKAY must carry the access out, ERROR may
+  // follow a write that reached the core or not.
+  task automatic judge_owed(input string what, input bit write, input int status, input logic [31:0] rdata,
+                            input int protocol_errors);
+    logic [31:0] floor_value;
+    bit malformed;
+    string response;
+    string effect;
+
+    owed_count++;
+    malformed = u_ahb.errors != protocol_errors;
+    response = (status == RESP_OKAY) ? "OKAY" : (status == RESP_ERROR) ? "ERROR" : "no end";
+    if (malformed)
+      response = {response, " (malformed)"};
+
+    reg_read(A_FLOOR, floor_value);
+    if (write) begin
+      effect = (floor_value[8:0] == 9'h033) ? "FLOOR changed" : "FLOOR unchanged";
+      if (floor_value[8:0] != 9'h033 && floor_value[8:0] != 9'h040)
+        effect = $sformatf("FLOOR 0x%03h", floor_value[8:0]);
+    end else begin
+      effect = $sformatf("read 0x%08h, FLOOR 0x%03h after", rdata, floor_value[8:0]);
+    end
+    $display("ahb_reset %s: %s, %s", what, response, effect);
+
+    if (status == RESP_OKAY)
+      owed_okay++;
+    else if (status == RESP_ERROR)
+      owed_error++;
+    if (malformed || status == RESP_TIMEOUT) begin
+      owed_bad++;
+      fail($sformatf("%s: malformed response or none", what));
+    end else if (status == RESP_OKAY && write && floor_value[8:0] != 9'h033) begin
+      owed_bad++;
+      fail($sformatf("%s: write answered OKAY without landing, FLOOR 0x%03h", what, floor_value[8:0]));
+    end else if (status == RESP_OKAY && !write && rdata[8:0] != 9'h040) begin
+      owed_bad++;
+      fail($sformatf("%s: read answered OKAY with 0x%08h, FLOOR holds 0x040", what, rdata));
+    end
+    if (write ? (floor_value[8:0] != 9'h033 && floor_value[8:0] != 9'h040) : floor_value[8:0] != 9'h040)
+      fail($sformatf("%s: FLOOR 0x%03h afterwards", what, floor_value[8:0]));
+    if (floor_value[8:0] != 9'h040)
+      reg_write(A_FLOOR, 32'h40);
+  endtask
+
+  // The address phase ends at the edge that ends fabric cycle `position`, counted from the
+  // cycle in which rst_fab_n falls, so the slave is in reset or about to be. The data phase
+  // before it belonged to another slave, so the bus ready is high whatever this slave drives.
+  task automatic owed_through_reset(input bit write, input int position);
+    logic [31:0] rdata;
+    int status;
+    int waits;
+    int protocol_errors;
+    bit closed;
+    string what;
+
+    if (!write)
+      reg_read(A_ID, rdata);
+    protocol_errors = u_ahb.errors;
+
+    @(posedge clk_fab);
+    fork
+      begin
+        #(0.25 * fab_period_ns);
+        fab_reset_pulse(0.0);
+      end
+      begin
+        repeat (position) @(posedge clk_fab);
+        u_ahb.start_address(A_FLOOR, write, 1'b1);
+        closed = ahb_hreadyout !== 1'b1;
+        if (position >= 3 && position < 8 && !closed)
+          fail($sformatf("ahb_hreadyout high in fabric cycle %0d of the fabric reset", position));
+        @(posedge clk_fab);
+        u_ahb.owed_data_phase(32'h33, 200, rdata, status, waits);
+      end
+    join
+
+    what = $sformatf("%s, address phase in fabric cycle %0d from the reset (rst_fab_n %0d, ahb_hreadyout %0d)",
+                     access_kind(write), position, position < 8 ? 0 : 1, !closed);
+    judge_owed(what, write, status, rdata, protocol_errors);
+  endtask
+
+  // The slave takes the access, and rst_fab_n falls `delay` fabric cycles into its data phase.
+  task automatic reset_in_data_phase(input bit write, input int delay);
+    logic [31:0] rdata;
+    int status;
+    int waits;
+    int protocol_errors;
+
+    if (!write)
+      reg_read(A_ID, rdata);
+    protocol_errors = u_ahb.errors;
+
+    u_ahb.start_address(A_FLOOR, write, 1'b0);
+    u_ahb.finish_address(status);
+    fork
+      begin
+        repeat (delay) @(posedge clk_fab);
+        #(0.25 * fab_period_ns);
+        fab_reset_pulse(0.0);
+      end
+      begin
+        if (status == RESP_OKAY)
+          u_ahb.owed_data_phase(32'h33, 200, rdata, status, waits);
+      end
+    join
+
+    judge_owed($sformatf("%s, rst_fab_n falls %0d fabric cycles into the data phase", access_kind(write), delay),
+               write, status, rdata, protocol_errors);
+  endtask
+
+  task automatic test_ahb_reset();
+    logic [31:0] data;
+    int status;
+    int waits;
+    int read_min = 1000;
+    int read_max = 0;
+    int write_min = 1000;
+    int write_max = 0;
+    watchdog_cycles = cycle + 20000;
+    wait_credits(READS, 300);
+    set_floor('h40);
+
+    // wait states of core registers
+    for (int i = 0; i < 8; i++) begin
+      u_ahb.transfer(A_FLOOR, 1'b0, 3'd2, 32'h0, 2'b10, data, status, waits);
+      if (status != RESP_OKAY || data[8:0] != 9'h040)
+        fail($sformatf("FLOOR read 0x%08h, response %0d", data, status));
+      read_min = (waits < read_min) ? waits : read_min;
+      read_max = (waits > read_max) ? waits : read_max;
+      wait_cycles(rnd_range(0, 3));
+      u_ahb.transfer(A_FLOOR, 1'b1, 3'd2, 32'h40, 2'b10, data, status, waits);
+      if (status != RESP_OKAY)
+        fail($sformatf("FLOOR write got response %0d", status));
+      write_min = (waits < write_min) ? waits : write_min;
+      write_max = (waits > write_max) ? waits : write_max;
+      wait_cycles(rnd_range(0, 3));
+    end
+    $display("core register read: ahb_hreadyout low for %0d to %0d fabric cycles", read_min, read_max);
+    $display("core register write: ahb_hreadyout low for %0d to %0d fabric cycles", write_min, write_max);
+
+    // address phase while the slave is closed
+    for (int position = 0; position < 11; position++) begin
+      owed_through_reset(1'b1, position);
+      owed_through_reset(1'b0, position);
+    end
+
+    // fabric reset in a data phase that the slave took
+    for (int delay = 0; delay < 8; delay++) begin
+      reset_in_data_phase(1'b0, delay);
+      reset_in_data_phase(1'b1, delay);
+    end
+
+    $display("ahb_reset: %0d owed data phases, %0d OKAY, %0d ERROR, %0d wrong", owed_count, owed_okay,
+             owed_error, owed_bad);
+
+    expect_reg(A_ID, ID_VALUE, 32'hFFFFFFFF, "ID after the fabric resets");
+    expect_reg(A_FLOOR, 32'h40, 32'h1FF, "FLOOR after the fabric resets");
+    expect_reg(A_CTRL, 32'h1, 32'h3, "CTRL after the fabric resets");
+    set_floor(0);
+    quiesce_and_check();
+  endtask
