@@ -301,7 +301,7 @@ Before a core reset or a change of ``FLOOR``, firmware can stop the credits to t
 
 A write of ``CTRL`` sets ``ADMIT_EN`` and ``RNR_FORCE`` together, so firmware writes 0x3 to set ``RNR_FORCE`` and 0x1 to clear it. ``ADMIT_EN`` must stay 1 throughout, because a descriptor that waits in the queue is lost in a core reset, and ``STATUS`` does not show the queue. The sequence is:
 
-1. Write 0x3 to ``CTRL``. When the write completes on the bus, ``flow_rnr`` is already high and no more credits go out. ``STATUS`` bit 24 then reads 1.
+1. Write 0x3 to ``CTRL``. When the write completes on the bus, ``flow_rnr`` is already high and no more credits go out, within the bound on the clock periods given in the interface (section Credits and publish reports). ``STATUS`` bit 24 then reads 1.
 2. Stop the transport from sending descriptors, or wait until it has spent the credits that it holds. The block cannot see those credits, so firmware must learn this from the transport. Descriptors that arrive in the meantime are taken and granted as usual, and their reads complete.
 3. Read ``STATUS`` until bits 22:16, the read ids in use, are 0. A read id comes back only after its read has drained, been acknowledged and had its segments freed, and at least 16 cycles after the read retired, so at that point no read is left in the block and bits 8:0 read 256. A read that the back end never acknowledges keeps its id, and the count never reaches 0.
 4. Assert ``rst_core_n`` for at least its minimum length, or write the new ``FLOOR``.

@@ -25,11 +25,11 @@ Clocks and resets
      - in
      - Fabric reset, active low, asynchronous to ``clk_fab``.
 
-Both edges of each reset are synchronized to its own clock by two flip-flops. From the synchronized edge the block first takes its port handshakes down from flip-flops (``desc_ready``, ``rsp_tready``, ``drn_tvalid``, ``flow_credit``, ``flow_pub_valid`` and ``flow_slot_free`` low, ``flow_rnr`` high), and one cycle later resets the logic behind them. On release the logic leaves reset first and the ports open one cycle later. A transfer that is accepted before the ports close is lost with the rest of the block's state. The clocks must run through a reset, because the logic uses synchronous reset.
+Both edges of each reset are synchronized to its own clock by two flip-flops. From the synchronized edge the block first takes its port handshakes down from flip-flops (``desc_ready``, ``rsp_tready``, ``drn_tvalid``, ``flow_credit``, ``flow_pub_valid`` and ``flow_slot_free`` low, ``flow_rnr`` high), and one cycle later resets the logic behind them. On release the logic leaves reset first and the ports open one cycle later. Counted in the domain's own clock, the ports close at the third clock edge after the pin falls and open at the fifth edge after it rises. A transfer that is accepted before the ports close is lost with the rest of the block's state. The clocks must run through a reset, because the logic uses synchronous reset. Outside a reset, ``clk_fab`` may stop while no AHB-Lite transfer is in progress.
 
-A core reset drops every read and returns every core register (all but ``ID``) to its reset value. Afterwards the block returns ``READS`` credits on ``flow_credit``, one per cycle. The transport must clear its credit count and its per-QP slot counts when the core is reset, and forget every descriptor that was not reported on ``flow_pub_valid``. The back end must likewise drop every read that it had not acknowledged before the core reset, and never acknowledge it afterwards, because its handle can be reused. While the core is in reset, an AHB-Lite access to a core register gets the two-cycle ERROR response. The slave sees the core's reset through a synchronizer, so its view lags the pin at both ends: it counts the core as in reset from at most 3 core cycles plus 3 fabric cycles after ``rst_core_n`` falls, until 5 to 6 core cycles plus 2 to 3 fabric cycles after ``rst_core_n`` rises. An access taken 6 core cycles plus 3 fabric cycles or more after ``rst_core_n`` rises is answered normally. An access in the cycles between the pin's edge and that point may get either answer, and it has an effect only if it is answered OKAY.
+A core reset drops every read and returns every core register (all but ``ID``) to its reset value. Afterwards the block returns ``READS`` credits on ``flow_credit``, one per cycle. The transport must clear its credit count and its per-QP slot counts when the core is reset, and forget every descriptor that was not reported on ``flow_pub_valid``. The back end must likewise drop every read that it had not acknowledged before the core reset, and never acknowledge it afterwards, because its handle can be reused. While the core is in reset, an AHB-Lite access to a core register gets the two-cycle ERROR response. The slave sees the core's reset through a synchronizer, so its view lags the pin at both ends: it counts the core as in reset from at most 3 core cycles plus 3 fabric cycles after ``rst_core_n`` falls, until 4 to 6 core cycles plus 1 to 3 fabric cycles after ``rst_core_n`` rises, in time from the pin's edge. An access taken 6 core cycles plus 3 fabric cycles or more after ``rst_core_n`` rises is answered normally. An access in the cycles between the pin's edge and that point may get either answer, and it has an effect only if it is answered OKAY.
 
-A fabric reset alone leaves the traffic running and the core registers as they are. While the fabric is in reset the slave takes no transfer, and it holds ``ahb_hreadyout`` low, so a transfer that is presented then waits and is taken once the ports open. This departs from the usual AHB-Lite practice of a high HREADYOUT in reset, because no port of this block accepts a transfer while the logic behind it is in reset. A fabric reset that asserts during an ERROR response can cut the response short. An access that is in progress when the fabric reset asserts is abandoned, and its write takes effect only if the request had already reached the core.
+A fabric reset alone leaves the traffic running and the core registers as they are. While the fabric is in reset the slave takes no transfer, and it holds ``ahb_hreadyout`` low, so a transfer that is presented while the bus's ready is this slave's waits and is taken once the ports open. This departs from the usual AHB-Lite practice of a high HREADYOUT in reset, because no port of this block accepts a transfer while the logic behind it is in reset. If the bus completes a transfer's address phase while the slave is in reset or before its ports open (its ready then comes from another slave or the interconnect's default), the slave owes that data phase: it holds ``ahb_hreadyout`` low until its ports open, and then ends the phase with the two-cycle ERROR response, and the access has no effect. An access whose data phase is still in progress when the ports close is abandoned in the same way: the phase ends with the two-cycle ERROR response once the ports open, also if it was already in an ERROR response, and its write takes effect only if the request had already reached the core. The slave's record of the data phase that it owes has no reset. After power-up it takes its value at the first fabric edge at which ``ahb_hready`` is high, which the default ready of an interconnect gives during the reset. Where ``ahb_hready`` is wired to this slave's ``ahb_hreadyout`` alone, the record can start set, and the slave then gives one ERROR response when its ports first open, with no transfer in progress.
 
 .. list-table:: Minimum reset lengths, with both clocks running
    :header-rows: 1
@@ -44,7 +44,7 @@ A fabric reset alone leaves the traffic running and the core registers as they a
      - 8 ``clk_fab`` cycles and 8 ``clk_core`` cycles
      - two synchronizer stages, the port stage, the logic stage, and the core side seeing the request fall
 
-When ``scan_mode`` is 1 each reset port also resets its domain's logic directly, bypassing the synchronizers. The port enables still come from their flops.
+When ``scan_mode`` is 1 each reset port also resets its domain's logic directly, bypassing the synchronizers. The port enables still come from their flops behind the synchronizers, so the ports close and open as in functional mode.
 
 Descriptors
 -----------
@@ -90,7 +90,7 @@ Descriptors
      - reserved
      - Ignored.
 
-A read of L bytes at a PMTU of P has ceil(L/P) packets, at most 64, and ceil(L/64) beats, at most 256. It takes n = ceil(L/512) segments. A descriptor with length 0, length over 16384 or a reserved PMTU code is malformed. It is dropped, counted in ``DESC_DROPPED``, sets ``IRQ_STATUS.DESC_DROPPED``, and its credit is returned on ``flow_credit``. It takes no QP slot and is never reported on ``flow_pub_valid``.
+A read of L bytes at a PMTU of P has ceil(L/P) packets, at most 64, and ceil(L/64) beats, at most 256. It takes n = ceil(L/512) segments. A descriptor with length 0, length over 16384 or a reserved PMTU code is malformed. It waits in the queue like any other descriptor and is dropped when it reaches the head with ``CTRL.ADMIT_EN`` at 1. It is dropped, counted in ``DESC_DROPPED``, sets ``IRQ_STATUS.DESC_DROPPED``, and its credit is returned on ``flow_credit``. It takes no QP slot and is never reported on ``flow_pub_valid``.
 
 The block queues two descriptors and grants them in order. The head of the queue is granted when all of these hold: ``CTRL.ADMIT_EN`` is 1, a read id is free, the QP has a free slot, and each bank's free count covers its share of the n segments. Segment k of the chain comes from bank (b0 + k) mod 8, where b0 advances by n at every grant. A granted read is published once its chain is written, which takes at most a few cycles. Publishing reports the read on ``flow_pub_valid`` with its tag. The transport must send the RDMA read request only after that report, and responses for a read that has not been reported are dropped as out of window. The transport must not reuse a PSN range on a QP while responses from its last use can still arrive.
 
@@ -126,7 +126,7 @@ Credits and publish reports
 
 The transport starts with no credits, and spends one per descriptor. After a core reset the block sends ``READS`` credits, one per cycle. After that it sends one credit for each read id that comes back to the pool, and one for each malformed descriptor. While the free segments are below ``FLOOR``, credits that are due are held back, and each held credit counts once in ``CREDITS_HELD``. ``CTRL.RNR_FORCE`` holds credits in the same way: while it is 1 the block acts as if the free segments were below ``FLOOR``. Held credits are sent, one per cycle, once ``RNR_FORCE`` is 0 and the free segments are at or above ``FLOOR``. The first of them goes out in the cycle in which ``flow_rnr`` falls, and ``flow_credit`` is never high in a cycle in which ``flow_rnr`` is high. A credit that is held again before it was sent still counts only once. Holding credits changes nothing else. Descriptors are still taken and granted, so the transport can spend the credits that it already has, and placement, drain and acknowledges go on as before.
 
-A write of ``FLOOR`` or ``CTRL`` acts on the credits after a fixed number of core cycles. Let the write reach the core registers in core cycle w. The register holds the new value from cycle w + 1, and ``flow_rnr`` and ``STATUS`` bit 24 show the new state from cycle w + 2. A credit decided in cycle w, against the old value, can still go out in cycle w + 1. If the write raises ``flow_rnr``, no credit goes out from cycle w + 2 until ``flow_rnr`` falls again. If it lowers ``flow_rnr`` and credits are held, the first one goes out in cycle w + 2. For example, a write of 0x3 to ``CTRL`` that reaches the core in cycle 100 may be followed by one last credit in cycle 101, and ``flow_rnr`` is high from cycle 102. The acknowledge takes at least two fabric cycles to cross back to the slave, so the new state is in place before the write completes on the bus, and a ``STATUS`` read that follows it shows bit 24 as set.
+A write of ``FLOOR`` or ``CTRL`` acts on the credits after a fixed number of core cycles. Let the write reach the core registers in core cycle w. The register holds the new value from cycle w + 1, and ``flow_rnr`` and ``STATUS`` bit 24 show the new state from cycle w + 2. A credit decided in cycle w, against the old value, can still go out in cycle w + 1. If the write raises ``flow_rnr``, no credit goes out from cycle w + 2 until ``flow_rnr`` falls again. If it lowers ``flow_rnr`` and credits are held, the first one goes out in cycle w + 2. For example, a write of 0x3 to ``CTRL`` that reaches the core in cycle 100 may be followed by one last credit in cycle 101, and ``flow_rnr`` is high from cycle 102. While the ``clk_core`` period is at most twice the ``clk_fab`` period (half of it at the rated clocks), the acknowledge takes long enough to cross back to the slave that the new state is in place before the write completes on the bus, and a ``STATUS`` read that follows it shows bit 24 as set.
 
 Responses
 ---------
@@ -142,7 +142,7 @@ Responses
      - AXI4-Stream valid.
    * - ``rsp_tready``
      - out
-     - High whenever the core is out of reset, except for single-cycle bubbles that admission takes for a memory write. Driven from a flip-flop.
+     - High whenever the core is out of reset, except for single-cycle bubbles that admission takes for a memory write. A bubble in cycle t follows first beats taken in cycles t - 3 and t - 2. Driven from a flip-flop.
    * - ``rsp_tdata[511:0]``
      - in
      - One 64-byte beat, byte 0 in bits 7:0.
@@ -246,7 +246,7 @@ Registers
      - out
      - Interrupt, level, on ``clk_fab``. High while ``IRQ_STATUS & IRQ_MASK`` is not zero.
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only 32-bit accesses (``ahb_hsize`` = 2) to aligned addresses are defined. Any other size, an unaligned address or an address that is not in the table gets the two-cycle ERROR response and has no effect. ``ID`` is answered in the fabric domain with no wait state. Every other register lives in the core domain, and the slave holds ``ahb_hreadyout`` low while the access crosses to the core and back, a few cycles of each clock (six fabric wait cycles for a read at 1.0 GHz and 500 MHz). Writes to read-only registers have no effect and get OKAY. Write data bits that no register field holds are ignored.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only 32-bit accesses (``ahb_hsize`` = 2) to aligned addresses are defined. Any other size, an unaligned address or an address that is not in the table gets the two-cycle ERROR response and has no effect. ``ID`` is answered in the fabric domain with no wait state. Every other register lives in the core domain, and the slave holds ``ahb_hreadyout`` low while the access crosses to the core and back, a few cycles of each clock (ten fabric wait cycles for a read or a write at 1.0 GHz and 500 MHz). Writes to read-only registers have no effect and get OKAY. Write data bits that no register field holds are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
      - ``FLOOR``
      - RW
      - 0x0
-     - Bits 8:0: free-space floor in segments, 0 to 256.
+     - Bits 8:0: free-space floor in segments, 0 to 256. A larger value holds every credit, as ``RNR_FORCE`` does.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -400,7 +400,7 @@ Requests that meet
 Revisions
 ---------
 
-The block's function has changed once since the first release. The transport and the back end see the same ports in every revision, and firmware tells the revisions apart by ``ID``.
+The transport and the back end see the same ports in every revision, and firmware tells the revisions apart by ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -414,5 +414,8 @@ The block's function has changed once since the first release. The transport and
    * - 1.3
      - 0x52504202
      - adds ``CTRL.RNR_FORCE``, so that firmware can hold the transport's credits before a core reset or a change of ``FLOOR``
+   * - 1.4
+     - 0x52504202
+     - as 1.3, except that a data phase that the AHB-Lite slave owes across its fabric reset ends with the ERROR response (see Clocks and resets), where 1.3 and earlier ended it OKAY without its effect
 
 Firmware written for release 1.2 keeps working on release 1.3 only if it writes ``CTRL`` bit 1 as 0.

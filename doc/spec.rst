@@ -43,11 +43,11 @@ Each domain has its own active-low reset, ``rst_core_n`` and ``rst_fab_n``. Both
 2. One cycle later the logic reset is asserted. Control flops use synchronous reset, because ASAP7 scan flops have no asynchronous clear. Datapath registers have no reset.
 3. On release the logic leaves reset first, and the ports open one cycle later.
 
-Because the ports close before the logic resets and open after it leaves reset, no port accepts a transfer while the logic behind it is in reset. The clocks must run through a reset. In any test mode ``scan_mode`` is 1 and the synchronizers are bypassed, so the tester drives reset directly.
+Because the ports close before the logic resets and open after it leaves reset, no port accepts a transfer while the logic behind it is in reset. The clocks must run through a reset. In any test mode ``scan_mode`` is 1 and the logic reset bypasses the synchronizers, so the tester drives reset directly.
 
 A core reset alone drops every read. The per-read state, the QP slot busy bits, the free lists (all 256 segments free again), the publish order, the drain FIFO and the pending frees are cleared, and every core register returns to its reset value. The contents of the macros are left as they are, which is safe because no row is trusted without a flop that says it is valid (see Per-read state below). When the ports open again we send ``READS`` credits, one per cycle. While the core is in reset the AHB-Lite slave, which still runs on ``clk_fab``, answers every core register access with the two-cycle ERROR response. The transport and the back end must forget every read from before the reset, as the integration notes say.
 
-A fabric reset alone leaves the traffic running and the core registers as they are. Only the AHB-Lite slave and its side of the handshake are reset. A register access in progress is abandoned, and its write takes effect only if the request had already reached the core.
+A fabric reset alone leaves the traffic running and the core registers as they are. Only the AHB-Lite slave and its side of the handshake are reset. A register access in progress is abandoned, and its write takes effect only if the request had already reached the core. The bus still waits for that data phase, and for one whose address phase it completed while the slave was in reset, so the slave keeps a record of the phase that it owes in a flop without reset and ends such a phase with the two-cycle ERROR response once its ports open.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +74,7 @@ For ``rst_core_n``, counted from the falling edge at nominal clocks:
    * - the core side's request synchronizer sees the request low, two core stages
      - 11 ns
 
-The core logic must still be in reset at that point, so that the core side of the handshake is cleared with the request already low and no stale request is taken after the release. The logic reset ends two or three cycles after ``rst_core_n`` rises, so the low time must be at least about 10 ns. We ask for 16 core cycles, which leaves margin for the phase of each crossing. Most of the path runs in fabric cycles, so the length is also stated as 8 fabric cycles, and both must hold when either clock runs slower than nominal. The pipelines themselves need only one cycle of logic reset, because every valid bit and pointer is a control flop with synchronous reset.
+The core logic must still be in reset at that point, so that the core side of the handshake is cleared with the request already low and no stale request is taken after the release. The logic reset ends three or four cycles after ``rst_core_n`` rises, so the low time must be at least about 8 ns. We ask for 16 core cycles, which leaves margin for the phase of each crossing. Most of the path runs in fabric cycles, so the length is also stated as 8 fabric cycles, and both must hold when either clock runs slower than nominal. The pipelines themselves need only one cycle of logic reset, because every valid bit and pointer is a control flop with synchronous reset.
 
 For ``rst_fab_n`` the path is the mirror image. The fabric synchronizer, the port stage and the logic stage take four fabric cycles. The core side must then see the request fall and drop its acknowledge (two core stages and a cycle), and the fabric side must see the acknowledge low (two fabric stages) before it leaves reset, or a new access could meet the old handshake. That gives 8 fabric cycles and 8 core cycles.
 
@@ -186,7 +186,7 @@ The drain loop is six cycles: grant and credit, the buffer's spine register, the
 Registers
 ~~~~~~~~~
 
-A 32-bit AHB-Lite slave runs on ``clk_fab``. ``ID`` is answered there with no wait state. Every other register lives in the core domain and is reached through a four-phase request and acknowledge handshake, with a synchronizer on each side and the address and data held stable across it. The slave holds ``ahb_hreadyout`` low until the handshake completes, and gives the two-cycle ERROR response for bad accesses and for core registers while the core is in reset. Counters are 32 bits and wrap. The error events also set bits in ``IRQ_STATUS``, and ``ahb_irq`` is high while a set bit is unmasked.
+A 32-bit AHB-Lite slave runs on ``clk_fab``. ``ID`` is answered there with no wait state. Every other register lives in the core domain and is reached through a four-phase request and acknowledge handshake, with a synchronizer on each side and the address and data held stable across it. The slave holds ``ahb_hreadyout`` low until the handshake completes, and gives the two-cycle ERROR response for bad accesses, for core registers while the core is in reset, and for a data phase that it owes across its own fabric reset. Counters are 32 bits and wrap. The error events also set bits in ``IRQ_STATUS``, and ``ahb_irq`` is high while a set bit is unmasked.
 
 Per-read state
 --------------
@@ -640,11 +640,11 @@ The self-checking testbench is written from this specification and the interface
    * - ``+test=regs``
      - every register, AHB ERROR responses, counters while they count, interrupt; from release 1.3, ``CTRL`` bit 1's read-back, ``STATUS`` bit 24 under ``RNR_FORCE`` and ``ID`` 0x52504202
    * - ``+test=reset_core``, ``+test=reset_fab``, ``+test=reset_both``
-     - each reset alone and both together in mid-traffic, at the minimum length, an access in the first cycle after each reset, a reset in each cycle of a register transfer; from release 1.3, a core reset with ``RNR_FORCE`` set, and the bit set and cleared again while the reset's credits go out
+     - each reset alone and both together in mid-traffic, at the minimum length, an access in the first cycle after each reset, a reset in each cycle of a register transfer; from release 1.3, a core reset with ``RNR_FORCE`` set, and the bit set and cleared again while the reset's credits go out; from release 1.4, in ``reset_fab``, an AHB-Lite address phase that the bus completes in each fabric cycle of a fabric reset and before the ports open, with the bench giving ``ahb_hready`` as another slave, and a fabric reset 0 to 7 fabric cycles into a data phase that the slave took, each for a read and a write of ``FLOOR``. Every such data phase must end with its access's effect or with the two-cycle ERROR. The run also prints the wait cycles of a core register read and write.
 
-Release 1.3's tests are the bench patch in ``eco/``, applied to a copy of ``tb/`` (RTL freeze below). Besides the checks of each run, the bench watches every port in every cycle. For example, ``rsp_tready`` may drop for one cycle only, and only in the third cycle after two first beats were taken back to back, because only first beats read the QP context and the segment map, and the bubble is planned a cycle ahead of the port register.
+Besides the checks of each run, the bench watches every port in every cycle. For example, ``rsp_tready`` may drop for one cycle only, and only after two first beats taken back to back, in the cycle that the interface gives (section Responses), because only first beats read the QP context and the segment map, and the bubble is planned a cycle ahead of the port register.
 
-The bench runs ``clk_fab`` at 2.0137 times the core period of ``+period_ns`` by default, which lets the two clocks drift, and starts it at a phase that follows from the seed and the run's name. A run at another core speed grade sets the fabric period in ns with ``+fab_period_ns``, and the phase rule stays the same (for example ``+period_ns=0.833 +fab_period_ns=2.0`` keeps the fabric at 500 MHz). Release 1.3's bench patch carries the argument, and ``make bench-period`` runs sign-off's bench check in this way.
+The bench runs ``clk_fab`` at 2.0137 times the core period of ``+period_ns`` by default, which lets the two clocks drift, and starts it at a phase that follows from the seed and the run's name. A run at another core speed grade sets the fabric period in ns with ``+fab_period_ns``, and the phase rule stays the same (for example ``+period_ns=0.833 +fab_period_ns=2.0`` keeps the fabric at 500 MHz). ``make bench-period`` runs sign-off's bench check in this way.
 
 The sign-off command checks the bench on the RTL and the netlists, and the project's own scripts measure skew, insertion delay, SLVT share, utilization on the L, scan chain lengths and the rules report.
 
@@ -657,4 +657,6 @@ RTL freeze
 
 The RTL was frozen at commit cfdf3f1, after the first whole pass through layout and sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
 
-The RTL has been changed once since the freeze, for release 1.3. The reason was a change request from firmware, which must quiesce the transport before a core reset or a change of ``FLOOR`` without dropping descriptors, and must tell the two revisions apart. The change adds the ``RNR_FORCE`` flag at ``CTRL`` bit 1 to the credit unit's floor term and raises the revision byte of ``ID`` from 0x01 to 0x02. Nothing else of the function changed. Because release 1.2's base layers are kept, ``rtl/`` and ``tb/`` stay as they were frozen, so that make rebuilds release 1.2's layout, and the change is a patch in ``eco/`` (``rtl.patch``, and ``bench.patch`` for the testbench) that make applies to a copy. The layout takes it in the metal layers alone, through the spare cells (section Spare cells), by the gate-level change in ``eco/release_1_3.eco``.
+The RTL has been changed twice since the freeze. For release 1.3, a change request from firmware, which must quiesce the transport before a core reset or a change of ``FLOOR`` without dropping descriptors and must tell the two revisions apart, added the ``RNR_FORCE`` flag at ``CTRL`` bit 1 to the credit unit's floor term and raised the revision byte of ``ID`` from 0x01 to 0x02. That release kept release 1.2's base layers and took the change through spare cells, as a patch to a copy of ``rtl/`` and ``tb/`` and a gate-level change, which stay in ``eco/`` and run at commit f1009d5.
+
+For release 1.4 a failing case showed that the AHB-Lite slave could end a data phase OKAY without effect when the bus completed the address phase while the slave was in fabric reset, or when a fabric reset cut a data phase that the slave had taken. The slave now keeps a flop without reset that follows the bus's record of the data phase that it owes, beside the record that its own logic keeps, and ends a phase that is owed but was never taken with the two-cycle ERROR once its ports open. Both changes are now in ``rtl/`` and ``tb/``, and release 1.4 is a new layout of that RTL on the frozen outline.
