@@ -514,7 +514,7 @@ The core tree serves about 20,000 to 22,500 register sinks and the 22 macros, an
 
 Clock gates (ICGx1, test enable on ``scan_en``) sit on the delay line, the hub and FIFO registers, the bitmap rows and the counters.
 
-The tree's leaves aim at a slew of 75 ps at the register clock pins at SS, under a quarter of the 320 ps limit; sign-off judges the slew at the register clock pins at TT against 60 ps. At the libraries' own pace of 37.5 ps that aim, not the cluster size, bounded how many registers a leaf drove (23 on average), and the tree needed a level more. The tree builder prices every clock wire at M6's resistance, but the leaves route on the lower layers, so after the first detailed route the route stage takes each leaf whose slowest register clock pin is over 66 ps at SS on the extracted wires: the registers more than 30 um from its driver go onto a buffer of their own, the driver goes one size up, and hold is repaired again. On closing run closure_b one leaf with four such strays read 64.8 ps at TT (runs/signoff_closure_b.rst); on closing run closure_c the route stage treated 8 leaves and sign-off read 50.2 ps, and on closure_e it treated none and sign-off read 51.9 ps. The tree itself is the earliest of three candidate settings, each built on the placement and taken back, and the SRAMs hang on the register tree by buffer chains aimed 20 ps after the registers' mean arrival, since their long chains route faster than the placement estimate prices them.
+The tree's leaves aim at a slew of 75 ps at the register clock pins at SS, under a quarter of the 320 ps limit; sign-off judges the slew at the register clock pins at TT against 60 ps. At the libraries' own pace of 37.5 ps that aim, not the cluster size, bounded how many registers a leaf drove (23 on average), and the tree needed a level more. The tree builder prices every clock wire at M6's resistance, but the leaves route on the lower layers, so after the first detailed route the route stage takes each leaf whose slowest register clock pin is over 66 ps at SS on the extracted wires: the registers more than 30 um from its driver go onto a buffer of their own, the driver goes one size up, and hold is repaired again. The split leaves' registers then launch earlier than the estimate that this repair used, so a hold ECO stage after the last route extracts the block again, gives every end still under the 14 ps margin a delay cell with the other cells held in place, and routes the new nets alone. On closing run closure_b one leaf with four such strays read 64.8 ps at TT (runs/signoff_closure_b.rst); on closing run closure_c the route stage treated 8 leaves and sign-off read 50.2 ps, and on closure_e it treated none and sign-off read 51.9 ps. The tree itself is the earliest of three candidate settings, each built on the placement and taken back, and the SRAMs hang on the register tree by buffer chains aimed 20 ps after the registers' mean arrival, since their long chains route faster than the placement estimate prices them.
 
 Every chain that starts on a given tree net does so from one BUFx16f tap beside that net's driver, so the trunk sees one extra input however many SRAMs hang there. The chains are aimed twice, the second time with every other chain and tap in place, because each chain slows the net that the others start from. Without taps, closing run closure_e had up to seven chains on one trunk net. There the latest register arrived at 331.5 ps and bank 2 half 1's SRAM, whose aim the later chains had moved from 326.5 to 334.8 ps on the placement estimate, at 332.4 ps. On closing run closure_c (runs/signoff_closure_c.rst) the latest sink had arrived at 321.8 ps at SS. With taps, trial tour_t2 on closure_e's placement gave 324.1 ps of insertion and 54.7 ps of skew at SS, its SRAMs within 269.4 to 324.1 ps (runs/scan_tour.rst). The margin depends on the placement as well: before the candidate settings, the same settings left 2.6 and 9.9 ps on two other placements of the trials (runs/closure_trials.rst), where the builder ran the trunk's inner nets at slow edges. The part that every latest sink shares is a clock gate with a tree of two levels below it, about 100 ps.
 
