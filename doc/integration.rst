@@ -3,7 +3,7 @@ Molecule-RPB integration notes
 
 Molecule-RPB is delivered as one hard block, ``rpb_top``, an L-shaped ASAP7 macro whose upper-right notch holds the RDMA transport. The chip carries two of them, one per 400GbE port. Each has its own transport in its notch and its own flash back end below its bottom edge. What the block does at its ports is specified in the Molecule-RPB interface, and how it works inside is in the Molecule-RPB specification. These notes give what the chip team needs to place the block, clock it, power it and time it.
 
-The figures below come from the closing run closure_f (the frozen RTL of commit cfdf3f1 on the frozen outline, flow of commit c262f5e), recorded in run record signoff_closure_f, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes, release 1.2 is the release run on its build, and it is the first closing run with spare cells (section Metal-only fixes). Release 1.3 patches that layout in metal alone (closing run closure_g, run record signoff_closure_g). Its outline, pins, placement, cell area and clock figures are those of closure_f, and its power on the workload reads 274.04 mW against 274.03.
+The figures below come from the closing run closure_h (release 1.4's RTL on the frozen outline, commit 5804d3d), recorded in run record signoff_closure_h, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes, and release 1.4 is the release run on its build. Release 1.4 is a new layout, so every cell, wire and clock figure differs from release 1.3's, while the outline, the notch, the pin order, the power grid and the reserved tracks come from the same scripts.
 
 Outline and notch
 -----------------
@@ -134,36 +134,36 @@ The port budgets below count from the mean clock arrival at the block's register
      - Spread over all clock pins (ps)
    * - ``clk_core``
      - SS, 0.63 V, 100 C
-     - 284.5
-     - 323.3
-     - 44.1
+     - 279.9
+     - 328.3
+     - 59.9
    * - ``clk_core``
      - TT, 0.70 V
-     - 224.1
-     - 253.0
-     - 32.3
+     - 218.8
+     - 252.1
+     - 41.8
    * - ``clk_core``
      - FF, 0.77 V, 0 C
-     - 192.9
-     - 222.2
-     - 39.8
+     - 187.1
+     - 216.8
+     - 39.2
    * - ``clk_fab``
      - SS
-     - 58.5
-     - 64.6
-     - 4.1
+     - 63.5
+     - 66.9
+     - 3.8
    * - ``clk_fab``
      - TT
-     - 44.0
-     - 48.7
-     - 3.4
+     - 47.2
+     - 50.1
+     - 3.2
    * - ``clk_fab``
      - FF
-     - 36.7
-     - 40.7
-     - 3.1
+     - 39.2
+     - 41.7
+     - 2.9
 
-The ``clk_core`` tree serves 22,605 clock pins (registers and the 22 SRAMs), and the ``clk_fab`` tree 71. Both trees route their trunks on M6 and M7, on the block's own tracks. The figures are the routed block's, and the chip should balance to these rather than to an abstract taken before routing.
+The ``clk_core`` tree serves 22,606 clock pins (registers and the 22 SRAMs), and the ``clk_fab`` tree 73. Both trees route their trunks on M6 and M7, on the block's own tracks. The figures are the routed block's, and the chip should balance to these rather than to an abstract taken before routing.
 
 Resets
 ------
@@ -272,16 +272,16 @@ The 135 straps from x = 2.128 to 276.560 run the full height, from y = 1.04 to 3
 
 Each strap is centred on the middle open M7 track of its group of four (x ≡ 0.080 mod 0.256 in block coordinates), so on the R0 placement grid above the straps of both slices have the same phase on the chip's grid. The block has no M8 straps. Its M8 holds only the pads of the via stacks that join the M1 and M2 rails and the SRAMs' M4 supply pins to the straps, so the chip routes no M8 over the block.
 
-The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.55% (10.9 mV at the typical 0.70 V) on the worst rail, VSS, at 274.0 mW on the sustained workload, of which 226.0 mW are the SRAMs (closing run). That leaves the chip 0.95%, or 6.6 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
+The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.54% (10.7 mV at the typical 0.70 V) on the worst rail at 274.1 mW on the sustained workload, of which 226.1 mW are the SRAMs (closing run). That leaves the chip 0.96%, or 6.7 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
 
 That drop matters. The block draws about 391 mA a rail, about 3.5 mA a strap. By the kit's extraction value for M9 (8.9 ohm a micron at 40 nm width), an 0.8 um strap has about 0.45 ohm a micron, so a full-height strap fed only at its two ends would drop about 3.5 mA x 0.45 x 355 / 8 = 69 mV at its middle. Fed every s um along its length it drops about 9.9 uA/um x 0.45 ohm/um x s² / 8, which is 0.2 mV at s = 20 um and 1.4 mV at s = 50 um. The chip should therefore feed every strap along its length from above M9, for example with straps or bumps on the Pad layer crossing the block's straps every few tens of microns.
 
 Scan
 ----
 
-The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement and put in clock-leaf order once the clock tree is built. In the closing run nine chains hold 1,888 flops and three hold 1,887. The kit's scan flop has only an inverted output, so a chain of even length passes data through true and one of odd length inverts it, and our shift check passes every chain end to end on that netlist. Chain 0 starts with the 71 ``clk_fab`` flops and passes to the core flops through a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage.
+The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement and put in clock-leaf order once the clock tree is built. In the closing run every chain holds 1,888 flops. The kit's scan flop has only an inverted output, so a chain of even length passes data through true and one of odd length inverts it, and our shift check passes every chain end to end on that netlist. Chain 0 starts with the 72 ``clk_fab`` flops and passes to the core flops through a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage.
 
-In scan shift the tester drives both clock ports with the same 100 MHz clock and holds ``scan_en`` and ``scan_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. The chip must hold both at 0 in functional operation. Patterns must be generated from the final netlist ``rpb_top.v``, since the chain order comes from placement and the clock tree.
+In scan shift the tester drives both clock ports with the same 100 MHz clock and holds ``scan_en`` and ``scan_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. The hand-off shift constraints hold ``scan_en`` at 1 at the scan flops' SE pins and time it into the clock gates as a tester input, because OpenSTA passes no rising edge through the kit's clock gate while its SE pin is held at 1, and the registers below the gates would go untimed. The chip must hold both at 0 in functional operation. Patterns must be generated from the final netlist ``rpb_top.v``, since the chain order comes from placement and the clock tree.
 
 Duties of the neighbours
 ------------------------
@@ -383,6 +383,6 @@ Each ``input`` line moves one input of the spare from the tie net to the net of 
 
 The stage then routes only the nets that the change touched (the new nets, the nets that gained or lost a pin, and the spares' tie nets). Each of them keeps the wires that still serve it, less the branch to a pin that it lost, and the router joins the new pins to them on M2 to M5 in a session where every other net is held as fixed metal. No other net's wires change, and M6 to M9 with their vias stay as they were, so a fix costs the masks of M1 to M5 and the vias below M6. The stage stops if a cell was added, removed, moved or resized, if any other net's wires differ from the start, if the router leaves a violation, or if the wiring has more faults than before. A used flop needs its CLK on a clock leaf, which adds a load to that leaf, so the clock check must follow.
 
-``make check-eco`` runs sign-off's frozen check on a trial fix, keeping the start's base layers, placement, pins, outline and M6 to M9, and our rules report on its layout. A fix that changes function also needs the RTL change as a patch and the equivalence of the new netlist with the patched RTL, as release 1.3 has.
+``make check-eco`` runs sign-off's frozen check on a trial fix, keeping the start's base layers, placement, pins, outline and M6 to M9, and our rules report on its layout. A fix that changes function also needs the RTL change as a patch and the equivalence of the new netlist with the patched RTL, as release 1.3 had.
 
-Release 1.3 used 14 spares (run record release_1_3_patch): the flip-flop ``spare_086_dff_0`` for ``RNR_FORCE``, the buffers ``spare_084_buf_0``, ``spare_085_buf_0`` and ``spare_069_buf_0``, the AO22s of clusters 069, 082 and 083, the NOR2s ``spare_069_nor2_0`` and ``spare_083_nor2_0``, both NAND2s of cluster 070, and the inverters ``spare_070_inv_0``, ``spare_070_inv_1`` and ``spare_084_inv_0``. The spare map in release 1.3's views marks them as used.
+Release 1.3 used 14 spares (run record release_1_3_patch): the flip-flop ``spare_086_dff_0`` for ``RNR_FORCE``, the buffers ``spare_084_buf_0``, ``spare_085_buf_0`` and ``spare_069_buf_0``, the AO22s of clusters 069, 082 and 083, the NOR2s ``spare_069_nor2_0`` and ``spare_083_nor2_0``, both NAND2s of cluster 070, and the inverters ``spare_070_inv_0``, ``spare_070_inv_1`` and ``spare_084_inv_0``. The spare map in release 1.3's views marks them as used. Release 1.4 is a new layout with all 1,718 spares free, and those names belong to release 1.2's layout alone.

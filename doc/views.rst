@@ -1,7 +1,7 @@
 Molecule-RPB layout views
 =========================
 
-Chip integration places two copies of ``rpb_top``, one per 400GbE port, each with its RDMA transport in the upper-right notch of the L. What integration takes from the layout is written by ``make views-layout`` into ``build/rpb/views/``, from the signed-off database. Since release 1.3 that is the ECO stage's patched layout in ``build/rpb/eco/``, which ``make eco`` makes from release 1.2's final layout in ``build/rpb/final/``. The timing views (Liberty, SPEF and SDC) are built beside them by their own make include.
+Chip integration places two copies of ``rpb_top``, one per 400GbE port, each with its RDMA transport in the upper-right notch of the L. What integration takes from the layout is written by ``make views-layout`` into ``build/rpb/views/``, from the signed-off database, the flow's final layout in ``build/rpb/final/``. The timing views (Liberty, SPEF and SDC) are built beside them by their own make include.
 
 Views
 -----
@@ -44,30 +44,10 @@ Views
 
 Both netlists have the scan chains stitched and hold the spare cells with their tied inputs. The spare map is written only when the spare check passes. A view whose check fails is not left under its own name. The rules report is then kept as ``rpb_top.rules.failed.txt`` and the abstract check as ``rpb_top.abstract_check.failed.txt``, and the target fails.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 changes the metal and via layers up to M5 and V4 through 14 spare cells, and no cell, pin or shape above M5. Against the views of release 1.2's layout, rebuilt by ``make final`` on this tree, the LEF abstract is unchanged, so a floorplan or a power grid made for release 1.2 stands. Every other view changes and must be taken again:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - What changed
-   * - GDS
-     - the wires and vias of 36 nets on M1 to M5 and V1 to V4
-   * - Netlist and physical netlist
-     - 14 spares joined to the logic, 14 new nets (``eco_*``), and the new register's place in scan chain 7
-   * - Liberty and SPEF, every corner
-     - the parasitics of the 36 nets, and the timing arcs taken again from the patched layout (not compared arc by arc with release 1.2's)
-   * - Constraints, both modes
-     - the clock insertion figures of ``clk_core``, by about 1 ps
-   * - Spare map
-     - 14 spares marked used, 1,704 free
-   * - Rules report and abstract check
-     - the shape counts; both pass
-
-The figures are from closing run closure_g (run record signoff_closure_g).
+Release 1.4 is a new layout of the whole block on the frozen outline, so every view changes and must be taken again, the abstract included. Its outline, notch, pin order, power grid and reserved tracks come from the same scripts as release 1.3's, and the abstract check passed on it, but the views were not compared with release 1.3's. The shift constraints now hold ``scan_en`` at 1 at the scan flops' SE pins alone, so that the registers below the clock gates are timed in shift, and the chip's shift timing should take them the same way. On closing run closure_h (run record signoff_closure_h) all 1,718 spares are free, and release 1.3's patch is not part of this layout.
 
 Abstract
 --------

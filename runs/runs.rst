@@ -548,3 +548,25 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 0
      - not run
      - 64,704
+   * - layout_h1 (release 1.4's RTL with the new shift constraints, commit 84c8e2e's flow, runs/signoff_closure_h.rst)
+     - 71,136 cells synthesized, 22,656 flops
+     - GDS; sign-off's slack check failed on one hold end, then the hold ECO stage (9 ends, 8 cells added, 1 resized) and slack, electrical, sdc and constrained PASS
+     - +32.1 / +401.3
+     - 0
+     - +32.1
+     - +2.4 (0 failing ends; routed +31.9, flow's timer)
+     - fast -0.4 in sign-off before the hold ECO stage, +10.1 after; slow +25.0
+     - 0
+     - 0
+     - 64,476.6 (14,925.5 of cells, 170.8 of spares) after the hold ECO stage
+   * - closure_h (closing run of release 1.4: a new layout from a clean checkout of commit 5804d3d)
+     - 71,136 cells synthesized (71,114 in sign-off's count), 22,656 flops
+     - GDS and a whole sign-off run, SIGNOFF PASS (runs/signoff_closure_h.rst)
+     - +32.1 / +401.3
+     - 0
+     - +41.8 (sign-off, all groups)
+     - +2.4 (0 failing ends)
+     - slow +25.0, fast +10.1 (sign-off, func and shift alike, gated registers timed in shift)
+     - 0
+     - 0, and 0 in sign-off's DRC
+     - 64,476.6 (14,925.5 of cells, 170.8 of spares); final DEF identical to layout_h1's after its hold ECO stage
