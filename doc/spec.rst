@@ -648,7 +648,7 @@ The bench runs ``clk_fab`` at 2.0137 times the core period of ``+period_ns`` by 
 
 The sign-off command checks the bench on the RTL and the netlists, and the project's own scripts measure skew, insertion delay, SLVT share, utilization on the L, scan chain lengths and the rules report.
 
-Together the twelve runs take about 2 to 4 seconds of simulation and reach 99.8% of the RTL's lines and 99.0% of its branches, with no exclusion. The four points not reached look unreachable by construction: the slave's default state, the drain's clamp of the landed prefix at 256 beats, and the else arms of the two write-wait counters in the drain memory. In the mutation check the runs catch 29 of 30 mutants drawn over all modules and 20 of 20 in control logic.
+Together the twelve runs take about 2 to 4 seconds of simulation and reach 99.8% of the RTL's lines and 99.1% of its branches, with no exclusion. The four points not reached look unreachable by construction: the slave's default state, the drain's clamp of the landed prefix at 256 beats, and the else arms of the two write-wait counters in the drain memory. In the mutation check the runs catch 29 of 30 mutants drawn over all modules and 20 of 20 in control logic.
 
 The one survivor is bit 1 of the drain memory's map write-wait counter (``map_wait``) stuck at 1 where the counter is compared with 3, so that the counter stops at 1. No port can tell it apart. Admission raises the map and context write requests of the drain copies together, and both are granted by the same condition, so the two requests are equal in every cycle, and so are the two counters. The context counter still reaches 3 and forces both writes in the same cycle as before. The state that the mutant needs, a map write waiting without its context write, is never reached. A formal comparison of the publish stage and the drain memory with a copy that carries the mutant, run once and not kept in the repository, from reset and with every other input free, found the grants of the two equal in every cycle, and it does find a difference when the context counter is given the same fault.
 

@@ -165,6 +165,10 @@ command:
 
 Lock had nothing to judge because the clean checkout has no lock folder
 beside it; record had nothing to judge because the run recorded the figures.
+The release run, ``signoff run signoff/rpb.toml --release -j 8`` on the same
+build in a checkout of commit 54bc465 (the closing commit with the recorded
+figures), gave SIGNOFF PASS with 29 checks passed, lock and record (19 of 19
+figures) among them, in 47 minutes.
 The project's own checks and the views followed in the same make call:
 BREAKDOWN, RULES, CLOCK, VT, SCAN (12 chains of 1,888 flops, each shifted end
 to end), XPROP (RTL and routed netlist), SPARES (1,718 free), ABSTRACT and
@@ -185,9 +189,9 @@ MODEL (worst difference +0.97 ps at SS) all passed, and make exited 0.
    * - Hold at SS / TT / FF, func and shift
      - +25.9 / +20.6 / +11.6 ps, gated registers untimed in shift
      - +25.0 / +21.7 / +10.1 ps
-   * - Port skew at SS
+   * - Port skew at SS, func
      - 21.3 ps
-     - 26.2 ps
+     - 23.8 ps
    * - Skew, insertion at SS (own check)
      - 44.1 ps, 323.3 ps
      - 59.9 ps, 328.3 ps
