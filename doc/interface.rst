@@ -400,7 +400,7 @@ Requests that meet
 Revisions
 ---------
 
-The transport and the back end see the same ports in every revision, and firmware tells the revisions apart by ``ID``.
+The transport and the back end see the same ports in every revision, and firmware tells the revisions apart by ``ID``, except 1.4, which keeps 1.3's ``ID``.
 
 .. list-table::
    :header-rows: 1
