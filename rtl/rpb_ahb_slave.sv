@@ -3,7 +3,8 @@
 // acknowledge with the core side, with the word, write flag and write data
 // held in our flops until the acknowledge returns. A core that is in reset,
 // or that goes into reset during the handshake, gets the two-cycle ERROR, and
-// so does a data phase that the bus gave us while our own logic was in reset.
+// so does a data phase that the bus gave us while our own logic was in reset,
+// which is answered while the ports are still closed.
 module rpb_ahb_slave (
   input  logic        clk,
   input  logic        rst,
@@ -64,6 +65,10 @@ module rpb_ahb_slave (
   logic        taken;
   logic        orphan;
   logic        adopt;
+  logic        closed_first;
+  logic        closed_second;
+  logic        closed_error;
+  logic        finishing;
 
   // address phase decode
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && ports_en;
@@ -77,8 +82,7 @@ module rpb_ahb_slave (
   // whatever our reset or port enable. owed follows the bus alone, so it has
   // no reset. taken is the same record kept by our logic, which a fabric reset
   // clears. A phase that is owed but not taken was either presented while we
-  // were in reset or cut by the reset, and it ends with the ERROR response
-  // once the ports open.
+  // were in reset or cut by the reset.
   always_ff @(posedge clk) begin
     if (ahb_hready) begin
       owed <= ahb_hsel && ahb_htrans[1];
@@ -86,7 +90,26 @@ module rpb_ahb_slave (
   end
 
   assign orphan = owed && !taken;
-  assign adopt = accepting && orphan && ports_en;
+
+  // An orphan phase is answered with the two-cycle ERROR while the ports are
+  // closed, by two flops without reset. A master that was reset with us
+  // ignores it, and one that still waits gets its answer, so nothing is left
+  // owed when the ports open. A power-up value of owed is settled the same
+  // way in the first reset.
+  always_ff @(posedge clk) begin
+    closed_first <= !ports_en && orphan && !closed_first && !closed_second;
+    closed_second <= closed_first;
+  end
+
+  assign closed_error = closed_first || closed_second;
+
+  // The logic reset comes one cycle after the ports close, so an ERROR that
+  // began while they were open still ends in its second cycle.
+  assign finishing = (state == ERROR_SECOND) && !ports_en && !rst;
+
+  // Once the ports are open, an orphan phase goes through the state machine,
+  // after any ERROR that began while they were closed.
+  assign adopt = accepting && orphan && ports_en && !closed_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,11 +205,9 @@ module rpb_ahb_slave (
     end
   end
 
-  // The bus waits while our side is in reset, so a transfer that is
-  // presented then is taken once the ports open rather than dropped. An
-  // orphan phase holds the bus until its ERROR response.
-  assign ahb_hreadyout = hreadyout_q && ports_en && !orphan;
-  assign ahb_hresp = hresp_q;
+  // outputs
+  assign ahb_hreadyout = closed_error ? closed_second : (finishing || (hreadyout_q && ports_en && !orphan));
+  assign ahb_hresp = closed_error || finishing || (hresp_q && ports_en);
   assign ahb_hrdata = hrdata_q;
 
 endmodule
