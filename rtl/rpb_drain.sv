@@ -160,6 +160,7 @@ module rpb_drain
 
   // scheduler
   logic [CREDIT_W-1:0]       credits;
+  logic [CREDIT_W-1:0]       credits_issued;
   logic [CREDIT_W-1:0]       credits_next;
   logic                      credit_ok;
   logic [DRAIN_ACTIVE-1:0]   eligible;
@@ -515,7 +516,11 @@ module rpb_drain
   end
 
   // Credits count free FIFO entries, taken at issue and returned when the port takes a beat.
-  assign credits_next = credits - CREDIT_W'(issue) + CREDIT_W'(taken);
+  // taken comes late from drn_tready, so it only picks between two sums. A read issues only
+  // with credit_ok, so credits never fall below issue and the count reaches zero only when
+  // no beat is taken and the last credit is issued.
+  assign credits_issued = credits - CREDIT_W'(issue);
+  assign credits_next = taken ? credits_issued + 1'b1 : credits_issued;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -523,7 +528,7 @@ module rpb_drain
       credit_ok <= 1'b1;
     end else begin
       credits <= credits_next;
-      credit_ok <= credits_next != '0;
+      credit_ok <= taken || (credits_issued != '0);
     end
   end
 
@@ -622,6 +627,7 @@ module rpb_drain
   // buffer returns every read after its fixed latency
   a_buffer_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_data_valid == arrive_valid);
   a_credit_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_W'(DRAIN_FIFO_DEPTH));
+  a_credit_ok : assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_ok == (credits != '0));
   a_one_grant : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant));
 
 endmodule

@@ -151,8 +151,10 @@ module rpb_drain_output
     .gclk       (head_clk)
   );
 
+  // The register is clocked only on a load, which takes the FIFO's head whenever the FIFO
+  // holds a beat, so spare_empty picks the source and drn_tready stays off the wide select.
   always_ff @(posedge head_clk) begin
-    head_data <= load_from_spare ? spare_head_data : arrive_data;
+    head_data <= spare_empty ? arrive_data : spare_head_data;
   end
 
   // The sideband is reset so that drn_tlast, drn_tid and drn_tuser are known from reset on.
@@ -160,7 +162,7 @@ module rpb_drain_output
     if (rst) begin
       head_side <= '0;
     end else begin
-      head_side <= load_from_spare ? spare_port_side : arrive_port_side;
+      head_side <= spare_empty ? arrive_port_side : spare_port_side;
     end
   end
 
