@@ -297,7 +297,7 @@ The block relies on its neighbours for a few rules that it cannot check. They ar
 Quiescing the transport
 -----------------------
 
-Before a core reset or a change of ``FLOOR``, firmware can stop the credits to the transport and let the reads in flight finish, so that no descriptor is lost. This needs ``CTRL.RNR_FORCE``, which release 1.3 added. Firmware tells a block with ``RNR_FORCE`` from an older one by ``ID``, which reads 0x52504202 on releases 1.3 and 1.4 and 0x52504201 on releases 1.0 to 1.2 (Molecule-RPB interface, section Revisions). Bits 31:8 read "RPB" in both, and bits 7:0 give the revision. On an older block the sequence below cannot work, because ``CTRL`` bit 1 is not held there.
+Before a core reset or a change of ``FLOOR``, firmware can stop the credits to the transport and let the reads in flight finish, so that no descriptor is lost. This needs ``CTRL.RNR_FORCE``, which release 1.3 added. Firmware tells a block with ``RNR_FORCE`` from an older one by ``ID``, which reads 0x52504202 on releases 1.3 to 1.5 and 0x52504201 on releases 1.0 to 1.2 (Molecule-RPB interface, section Revisions). Bits 31:8 read "RPB" in both, and bits 7:0 give the revision. On an older block the sequence below cannot work, because ``CTRL`` bit 1 is not held there.
 
 A write of ``CTRL`` sets ``ADMIT_EN`` and ``RNR_FORCE`` together, so firmware writes 0x3 to set ``RNR_FORCE`` and 0x1 to clear it. ``ADMIT_EN`` must stay 1 throughout, because a descriptor that waits in the queue is lost in a core reset, and ``STATUS`` does not show the queue. The sequence is:
 

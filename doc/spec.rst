@@ -657,6 +657,8 @@ RTL freeze
 
 The RTL was frozen at commit cfdf3f1, after the first whole pass through layout and sign-off. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
 
-The RTL has been changed twice since the freeze. For release 1.3, a change request from firmware, which must quiesce the transport before a core reset or a change of ``FLOOR`` without dropping descriptors and must tell the two revisions apart, added the ``RNR_FORCE`` flag at ``CTRL`` bit 1 to the credit unit's floor term and raised the revision byte of ``ID`` from 0x01 to 0x02. That release kept release 1.2's base layers and took the change through spare cells, as a patch to a copy of ``rtl/`` and ``tb/`` and a gate-level change, which stay in ``eco/`` and run at commit f1009d5.
+The RTL has been changed three times since the freeze. For release 1.3, a change request from firmware, which must quiesce the transport before a core reset or a change of ``FLOOR`` without dropping descriptors and must tell the two revisions apart, added the ``RNR_FORCE`` flag at ``CTRL`` bit 1 to the credit unit's floor term and raised the revision byte of ``ID`` from 0x01 to 0x02. That release kept release 1.2's base layers and took the change through spare cells, as a patch to a copy of ``rtl/`` and ``tb/`` and a gate-level change, which stay in ``eco/`` and run at commit f1009d5.
 
-For release 1.4 a failing case showed that the AHB-Lite slave could end a data phase OKAY without effect when the bus completed the address phase while the slave was in fabric reset, or when a fabric reset cut a data phase that the slave had taken. The slave now keeps a flop without reset that follows the bus's record of the data phase that it owes, beside the record that its own logic keeps, and ends a phase that is owed but was never taken with the two-cycle ERROR once its ports open. Both changes are now in ``rtl/`` and ``tb/``, and release 1.4 is a new layout of that RTL on the frozen outline.
+For release 1.4 a failing case showed that the AHB-Lite slave could end a data phase OKAY without effect when the bus completed the address phase while the slave was in fabric reset, or when a fabric reset cut a data phase that the slave had taken. The slave keeps a flop without reset that follows the bus's record of the data phase that it owes, beside the record that its own logic keeps, and a phase that is owed but was never taken ends with the two-cycle ERROR.
+
+For release 1.5 two failing cases showed that this ERROR broke AHB-Lite around the reset: an ERROR response that the closing ports met lost its second cycle, and with ``ahb_hready`` wired to ``ahb_hreadyout`` alone a reset master's IDLE got an ERROR when the ports opened. Two more flops without reset now give an owed phase its ERROR while the ports are closed, and an ERROR in its second cycle at the closing finishes. The same release takes ``drn_tready`` off the drain output register's source select and the drain credit count's sum, after release 1.4's sign-off found its worst setup paths there (run record of closing run closure_h). The interface gives the slave's behaviour in section Clocks and resets. The changes are in ``rtl/`` and ``tb/``, and each release from 1.4 is a new layout on the frozen outline.
