@@ -27,7 +27,6 @@ module rpb_tb_ahb (
   int transfers = 0;
   bit active = 1'b0;
   bit started = 1'b0;
-  int quiet = 0;
 
   // Ready of another slave or of the default slave, which ends its data phase at once
   bit other_slave = 1'b0;
@@ -89,6 +88,8 @@ module rpb_tb_ahb (
         idle();
         return;
       end
+      if (hresp !== 1'b0)
+        report($sformatf("hresp not OKAY while the address phase at 0x%03h waits, with no data phase", addr));
       if (hreadyout === 1'b1)
         break;
       cycles++;
@@ -176,6 +177,8 @@ module rpb_tb_ahb (
     status = RESP_OKAY;
     forever begin
       @(posedge clk);
+      if (hresp !== 1'b0)
+        report($sformatf("hresp not OKAY while the address phase at 0x%03h waits, with no data phase", haddr));
       if (hready === 1'b1)
         return;
       cycles++;
@@ -245,15 +248,53 @@ module rpb_tb_ahb (
     idle();
   endtask
 
-  // With no transfer in progress the slave answers OKAY. The margin covers an ERROR that a
-  // fabric reset cuts short, until the reset reaches the slave.
+  // Port state of the slave, from rst_n alone. The ports close at the third edge after the
+  // fall and open at the fifth edge after the rise. CLOSING covers the cycles from the fall
+  // until they close, in which the slave can still end the phase that the reset cut.
+  localparam int PORTS_OPEN = 0;
+  localparam int PORTS_CLOSING = 1;
+  localparam int PORTS_CLOSED = 2;
+
+  int ports = PORTS_CLOSED;
+  int since_fall = 3;
+  int since_rise = 0;
+  logic [1:0] last_cycle = 2'b00;
+
   always @(posedge rst_n)
     started = 1'b1;
 
+  // Bus rules with no transfer in progress. With the ports open the slave shows OKAY and
+  // ready. In a fabric reset it may give a whole two-cycle ERROR, to an orphan phase that a
+  // master reset with it ignores, and its ready is high only in the second cycle of one.
   always @(posedge clk) begin
-    quiet = active ? 0 : quiet + 1;
-    if (started && quiet >= 6 && hresp !== 1'b0)
-      report("hresp not OKAY with no transfer in progress");
+    logic [1:0] now;
+    int state;
+    now = {hresp, hreadyout};
+    state = (ports == PORTS_OPEN && !rst_n) ? PORTS_CLOSING : ports;
+
+    if (started && state == PORTS_CLOSED && now === 2'b01)
+      report("hreadyout high with the ports closed, outside an ERROR response");
+    if (started && !active) begin
+      if ($isunknown(now))
+        report($sformatf("hresp/hreadyout %b/%b with no transfer in progress", now[1], now[0]));
+      else if (state == PORTS_OPEN && now !== 2'b01)
+        report($sformatf("hresp/hreadyout %b/%b with no transfer in progress and the ports open", now[1], now[0]));
+      else if (last_cycle === 2'b10 && now !== 2'b11)
+        report($sformatf("ERROR with no transfer in progress followed by %b/%b", now[1], now[0]));
+      else if (now === 2'b11 && last_cycle !== 2'b10)
+        report("ERROR second cycle with no transfer in progress and no first");
+    end
+    last_cycle = now;
+
+    if (!rst_n) begin
+      since_fall++;
+      since_rise = 0;
+      ports = (since_fall < 3) ? PORTS_CLOSING : PORTS_CLOSED;
+    end else begin
+      since_rise++;
+      since_fall = 0;
+      ports = (since_rise >= 5) ? PORTS_OPEN : PORTS_CLOSED;
+    end
   end
 
 endmodule

@@ -2089,8 +2089,9 @@
         repeat (position) @(posedge clk_fab);
         u_ahb.start_address(A_FLOOR, write, 1'b1);
         closed = ahb_hreadyout !== 1'b1;
-        if (position >= 3 && position < 8 && !closed)
-          fail($sformatf("ahb_hreadyout high in fabric cycle %0d of the fabric reset", position));
+        // In a fabric reset only the second cycle of an ERROR may show ready.
+        if (position >= 3 && position < 8 && !closed && !(ahb_hresp === 1'b1 && u_ahb.last_cycle === 2'b10))
+          fail($sformatf("ahb_hreadyout high in fabric cycle %0d of the fabric reset, outside an ERROR", position));
         @(posedge clk_fab);
         u_ahb.owed_data_phase(32'h33, 200, rdata, status, waits);
       end
