@@ -158,7 +158,8 @@ module rpb_tb_ahb (
 
   // Step-by-step transfer for a master that is not reset with the slave
 
-  task automatic start_address(input logic [11:0] addr, input logic write, input bit after_other_slave);
+  task automatic start_address(input logic [11:0] addr, input logic write, input logic [2:0] size,
+                               input bit after_other_slave);
     @(negedge clk);
     transfers++;
     active = 1'b1;
@@ -167,7 +168,7 @@ module rpb_tb_ahb (
     htrans = 2'b10;
     haddr = addr;
     hwrite = write;
-    hsize = 3'd2;
+    hsize = size;
   endtask
 
   // Returns at the rising edge that ends the address phase.
@@ -192,8 +193,9 @@ module rpb_tb_ahb (
 
   // Data phase of the address phase that ended at the last rising edge. It is this
   // slave's, so the bus ready follows hreadyout, and it runs on through a fabric reset.
+  // shape holds {hresp, hreadyout} of each cycle of the phase.
   task automatic owed_data_phase(input logic [31:0] wdata, input int limit, output logic [31:0] rdata,
-                                 output int status, output int waits);
+                                 output int status, output int waits, output logic [1:0] shape [$]);
     logic [11:0] addr;
     bit error_first;
 
@@ -201,6 +203,7 @@ module rpb_tb_ahb (
     rdata = 32'h0;
     waits = 0;
     status = RESP_TIMEOUT;
+    shape.delete();
     @(negedge clk);
     other_slave = 1'b0;
     hsel = 1'b0;
@@ -211,6 +214,7 @@ module rpb_tb_ahb (
     error_first = 1'b0;
     forever begin
       @(posedge clk);
+      shape.push_back({hresp, hreadyout});
       if (hreadyout === 1'b1) begin
         if (hresp === 1'b1) begin
           if (!error_first)

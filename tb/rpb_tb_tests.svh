@@ -2074,6 +2074,7 @@
     int protocol_errors;
     bit closed;
     string what;
+    logic [1:0] shape [$];
 
     if (!write)
       reg_read(A_ID, rdata);
@@ -2087,13 +2088,13 @@
       end
       begin
         repeat (position) @(posedge clk_fab);
-        u_ahb.start_address(A_FLOOR, write, 1'b1);
+        u_ahb.start_address(A_FLOOR, write, 3'd2, 1'b1);
         closed = ahb_hreadyout !== 1'b1;
         // In a fabric reset only the second cycle of an ERROR may show ready.
         if (position >= 3 && position < 8 && !closed && !(ahb_hresp === 1'b1 && u_ahb.last_cycle === 2'b10))
           fail($sformatf("ahb_hreadyout high in fabric cycle %0d of the fabric reset, outside an ERROR", position));
         @(posedge clk_fab);
-        u_ahb.owed_data_phase(32'h33, 200, rdata, status, waits);
+        u_ahb.owed_data_phase(32'h33, 200, rdata, status, waits, shape);
       end
     join
 
@@ -2108,12 +2109,13 @@
     int status;
     int waits;
     int protocol_errors;
+    logic [1:0] shape [$];
 
     if (!write)
       reg_read(A_ID, rdata);
     protocol_errors = u_ahb.errors;
 
-    u_ahb.start_address(A_FLOOR, write, 1'b0);
+    u_ahb.start_address(A_FLOOR, write, 3'd2, 1'b0);
     u_ahb.finish_address(status);
     fork
       begin
@@ -2123,12 +2125,114 @@
       end
       begin
         if (status == RESP_OKAY)
-          u_ahb.owed_data_phase(32'h33, 200, rdata, status, waits);
+          u_ahb.owed_data_phase(32'h33, 200, rdata, status, waits, shape);
       end
     join
 
     judge_owed($sformatf("%s, rst_fab_n falls %0d fabric cycles into the data phase", access_kind(write), delay),
                write, status, rdata, protocol_errors);
+  endtask
+
+  // An ERROR takes HRESP 1 with HREADYOUT 0 and then both 1. The phase ends at its first
+  // ready cycle, so this also keeps every wait ahead of the ERROR.
+  function automatic string error_fault(input logic [1:0] shape [$]);
+    if (shape.size() == 0)
+      return "no cycle";
+    foreach (shape[i]) begin
+      if ($isunknown(shape[i]))
+        return "hresp or hreadyout unknown";
+      if (shape[i] == 2'b10 && (i + 1 >= shape.size() || shape[i + 1] !== 2'b11))
+        return "first ERROR cycle not followed by its second";
+      if (shape[i] == 2'b11 && (i == 0 || shape[i - 1] !== 2'b10))
+        return "second ERROR cycle without its first";
+      if (shape[i] == 2'b01)
+        return "ended with OKAY";
+    end
+    if (shape[shape.size() - 1] !== 2'b11)
+      return "never ended";
+    return "";
+  endfunction
+
+  // HRESP/HREADYOUT of each cycle, with repeats counted
+  function automatic string shape_text(input logic [1:0] shape [$]);
+    string text;
+    int i;
+    text = "";
+    i = 0;
+    while (i < shape.size()) begin
+      int repeats;
+      repeats = 1;
+      while (i + repeats < shape.size() && shape[i + repeats] === shape[i])
+        repeats++;
+      if (i > 0)
+        text = {text, ", "};
+      text = {text, $sformatf("%b/%b", shape[i][1], shape[i][0])};
+      if (repeats > 1)
+        text = {text, $sformatf(" x%0d", repeats)};
+      i += repeats;
+    end
+    return text;
+  endfunction
+
+  int error_count = 0;
+  int error_ended = 0;
+  int error_malformed = 0;
+
+  // An access that gets ERROR, with its address phase ending at fabric edge e<edge_index>.
+  // rst_fab_n falls a quarter cycle after e0, so the ports close at e3. The master is not
+  // reset with the slave and waits in its data phase. kind: 0 read and 1 write of 0x020,
+  // which is not in the table, 2 byte read and 3 byte write of FLOOR.
+  task automatic error_through_reset(input int kind, input int edge_index);
+    logic [11:0] addr;
+    logic [2:0] size;
+    logic [31:0] rdata;
+    logic [31:0] floor_value;
+    logic [1:0] shape [$];
+    bit write;
+    int status;
+    int waits;
+    string what;
+    string fault;
+
+    write = kind[0];
+    addr = (kind < 2) ? 12'h020 : A_FLOOR;
+    size = (kind < 2) ? 3'd2 : 3'd0;
+    if (kind < 2)
+      what = {access_kind(write), " of 0x020"};
+    else
+      what = {"byte ", access_kind(write), " of FLOOR"};
+
+    @(posedge clk_fab);
+    fork
+      begin
+        @(posedge clk_fab);
+        #(0.25 * fab_period_ns);
+        fab_reset_pulse(0.0);
+      end
+      begin
+        repeat (edge_index) @(posedge clk_fab);
+        u_ahb.start_address(addr, write, size, 1'b1);
+        @(posedge clk_fab);
+        u_ahb.owed_data_phase(32'h33, 200, rdata, status, waits, shape);
+      end
+    join
+
+    fault = error_fault(shape);
+    reg_read(A_FLOOR, floor_value);
+    if (fault == "" && floor_value[8:0] != 9'h040)
+      fault = $sformatf("FLOOR 0x%03h afterwards", floor_value[8:0]);
+    $display("ahb_error_reset %s, address phase at e%0d: %s, %s", what, edge_index, shape_text(shape),
+             (fault == "") ? string'("ERROR") : {"malformed (", fault, ")"});
+
+    error_count++;
+    if (shape.size() > 0 && shape[shape.size() - 1] === 2'b11)
+      error_ended++;
+    if (fault != "") begin
+      error_malformed++;
+      fail($sformatf("%s with the address phase at e%0d: %s", what, edge_index, fault));
+    end
+    if (floor_value[8:0] != 9'h040)
+      reg_write(A_FLOOR, 32'h40);
   endtask
 
   task automatic test_ahb_reset();
@@ -2175,6 +2279,14 @@
 
     $display("ahb_reset: %0d owed data phases, %0d OKAY, %0d ERROR, %0d wrong", owed_count, owed_okay,
              owed_error, owed_bad);
+
+    // ERROR responses that the closing ports meet
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int edge_index = 0; edge_index < 6; edge_index++)
+        error_through_reset(kind, edge_index);
+    end
+    $display("ahb_error_reset: %0d accesses, %0d ended with ERROR, %0d malformed", error_count, error_ended,
+             error_malformed);
 
     expect_reg(A_ID, ID_VALUE, 32'hFFFFFFFF, "ID after the fabric resets");
     expect_reg(A_FLOOR, 32'h40, 32'h1FF, "FLOOR after the fabric resets");
