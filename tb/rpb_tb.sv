@@ -1666,6 +1666,7 @@ module rpb_tb;
         rst_fab_n = 1'b1;
           end
     join
+    check_power_up();
     wait_open();
     wait_fab(4);
 

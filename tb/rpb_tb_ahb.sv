@@ -44,13 +44,11 @@ module rpb_tb_ahb (
     hwdata = 32'h0;
   endtask
 
-  // The interconnect's default ready drives the bus until the first fabric reset ends, so
-  // the slave's record of an owed data phase, which has no reset, starts clear.
+  // A master in reset on a bus with this slave alone, so the decoder selects it and the
+  // bus ready is its own from power-up. The first transfer or watch_idle deselects it.
   initial begin
     idle();
-    other_slave = 1'b1;
-    @(posedge rst_n);
-    other_slave = 1'b0;
+    hsel = 1'b1;
   end
 
   task automatic report(input string text);
@@ -263,6 +261,7 @@ module rpb_tb_ahb (
   int since_fall = 3;
   int since_rise = 0;
   logic [1:0] last_cycle = 2'b00;
+  int closed_errors = 0;
 
   always @(posedge rst_n)
     started = 1'b1;
@@ -288,6 +287,8 @@ module rpb_tb_ahb (
       else if (now === 2'b11 && last_cycle !== 2'b10)
         report("ERROR second cycle with no transfer in progress and no first");
     end
+    if (!active && state == PORTS_CLOSED && now === 2'b10)
+      closed_errors++;
     last_cycle = now;
 
     if (!rst_n) begin
@@ -300,5 +301,25 @@ module rpb_tb_ahb (
       ports = (since_rise >= 5) ? PORTS_OPEN : PORTS_CLOSED;
     end
   end
+
+  // An idle master, selected by the decoder, watches the slave for `cycles` cycles after the
+  // ports open. bad counts cycles that are not OKAY and ready, error those with hresp high.
+  task automatic watch_idle(input int cycles, output int bad, output int error);
+    bad = 0;
+    error = 0;
+    hsel = 1'b1;
+    htrans = 2'b00;
+    do
+      @(negedge clk);
+    while (ports != PORTS_OPEN || !rst_n);
+    for (int i = 0; i < cycles; i++) begin
+      if ({hresp, hreadyout} !== 2'b01)
+        bad++;
+      if (hresp !== 1'b0)
+        error++;
+      @(negedge clk);
+    end
+    idle();
+  endtask
 
 endmodule

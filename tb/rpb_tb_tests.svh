@@ -1984,6 +1984,18 @@
     wait_cycles(600);
     quiesce_and_check();
 
+    // Both resets at their minimum length in a data phase that waits, with the master reset
+    // too. This gives the slave the start that a power-up with its owed record set gives.
+    for (int k = 0; k < 6; k++) begin
+      remember_stale();
+      idle_after_reset(k % 2 == 1, 1 + k / 2, 1'b1);
+      after_core_reset();
+      wait_core_registers();
+      expect_reg(A_FLOOR, 32'h0, 32'h1FF, "FLOOR after both resets in a data phase");
+    end
+    report_idle_resets();
+    quiesce_and_check();
+
     // In test mode the reset pins act on the logic directly, and the block otherwise runs as usual.
     scan_mode = 1'b1;
     wait_fab(4);
@@ -2235,6 +2247,76 @@
       reg_write(A_FLOOR, 32'h40);
   endtask
 
+  int idle_resets = 0;
+  int idle_cycles = 0;
+  int idle_bad = 0;
+  int idle_errors = 0;
+
+  // The master is reset with the slave `delay` fabric cycles into a data phase that waits,
+  // and then drives IDLE with the decoder still selecting the slave. The bus ready is the
+  // slave's own. Once the ports open the IDLE must get OKAY with no wait.
+  task automatic idle_after_reset(input bit write, input int delay, input bit with_core);
+    logic [31:0] rdata;
+    int status;
+    int waits;
+    int bad;
+    int error;
+    int closed_before;
+    string what;
+
+    closed_before = u_ahb.closed_errors;
+    fork
+      begin
+        u_ahb.transfer(A_FLOOR, write, 3'd2, 32'h33, 2'b10, rdata, status, waits);
+        u_ahb.hsel = 1'b1;
+      end
+      begin
+        wait_transfer_taken();
+        repeat (delay) @(posedge clk_fab);
+        #(0.25 * fab_period_ns);
+        if (with_core) begin
+          fork
+            core_reset_pulse(0.0);
+            fab_reset_pulse(0.0);
+          join
+        end else begin
+          fab_reset_pulse(0.0);
+        end
+      end
+    join
+    u_ahb.watch_idle(16, bad, error);
+
+    what = $sformatf("%s, %s %0d fabric cycles into the data phase", access_kind(write),
+                     with_core ? string'("both resets fall") : string'("rst_fab_n falls"), delay);
+    $display("ahb_idle_reset %s: %0d ERROR with the ports closed, 16 idle cycles after the ports opened, %0d not OKAY and ready, %0d ERROR",
+             what, u_ahb.closed_errors - closed_before, bad, error);
+    idle_resets++;
+    idle_cycles += 16;
+    idle_bad += bad;
+    idle_errors += error;
+    if (status != u_ahb.RESP_ABANDONED)
+      fail($sformatf("%s: the data phase ended with response %0d before the reset", what, status));
+    if (bad > 0)
+      fail($sformatf("%s: %0d idle cycles not OKAY and ready after the ports opened", what, bad));
+  endtask
+
+  function automatic void report_idle_resets();
+    $display("ahb_idle_reset: %0d resets of master and slave in a data phase, %0d idle cycles after the ports opened, %0d not OKAY and ready, %0d ERROR",
+             idle_resets, idle_cycles, idle_bad, idle_errors);
+  endfunction
+
+  // Power-up with the master in reset and the bus ready this slave's own. The simulator
+  // starts flops without reset at zero, so here the slave's owed record starts clear. The
+  // bench may not reach into the design to set it, so idle_after_reset gives that start.
+  task automatic check_power_up();
+    int bad;
+    int error;
+    u_ahb.watch_idle(16, bad, error);
+    $display("ahb_power_up: 16 idle cycles after the ports opened, %0d not OKAY and ready, %0d ERROR", bad, error);
+    if (bad > 0)
+      fail($sformatf("%0d idle cycles not OKAY and ready after the power-on reset", bad));
+  endtask
+
   task automatic test_ahb_reset();
     logic [31:0] data;
     int status;
@@ -2287,6 +2369,15 @@
     end
     $display("ahb_error_reset: %0d accesses, %0d ended with ERROR, %0d malformed", error_count, error_ended,
              error_malformed);
+
+    // master and slave reset in a data phase
+    for (int delay = 0; delay < 8; delay++) begin
+      idle_after_reset(1'b0, delay, 1'b0);
+      idle_after_reset(1'b1, delay, 1'b0);
+      expect_reg(A_CTRL, 32'h1, 32'h3, "CTRL after a reset in a data phase");
+      set_floor('h40);
+    end
+    report_idle_resets();
 
     expect_reg(A_ID, ID_VALUE, 32'hFFFFFFFF, "ID after the fabric resets");
     expect_reg(A_FLOOR, 32'h40, 32'h1FF, "FLOOR after the fabric resets");
