@@ -382,6 +382,52 @@ detailed_placement
 if {[info procs tool_balance_clock_tree] ne ""} {
   tool_balance_clock_tree
 }
+
+# Reset synchronizers on an early leaf
+# The reset's path into a synchronizer must take longer than the hold check
+# at FF asks, where the pin's budget counts from the registers' mean clock,
+# and stay inside its 1 ns bound at SS. Each delay cell costs two to three
+# times at SS what it gives at FF. On release 1.5's first two layouts the
+# first stage of rst_core_n's synchronizer hung on a leaf 10 to 15 ps past
+# the mean at FF, and the cells that its hold took left +32.3 ps (sign-off)
+# and +34.2 ps (flow) of setup at SS. Both stages move to the register leaf
+# within reach of the pin that the tree clocks earliest, and take their clock
+# from it, so the wire from the pin pays for most of the hold.
+estimate_parasitics -placement
+foreach {port stages} $cts_early_synchronizers {
+  set box [[$block findBTerm $port] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  set clock_net [[[$block findInst [get_full_name [get_cells [lindex $stages 0]]]] findITerm CLK] getNet]
+  set chosen ""
+  foreach leaf [tree_leaves $cts_early_synchronizer_root $tree_buffers] {
+    set driver [driver_of $leaf]
+    lassign [[$driver getInst] getLocation] x y
+    set x [expr {$x / double($micron)}]
+    set y [expr {$y / double($micron)}]
+    if {abs($x - $port_x) + abs($y - $port_y) > $cts_early_synchronizer_reach} {
+      continue
+    }
+    set arrival [arrival_at $driver]
+    if {$arrival ne "" && ($chosen eq "" || $arrival < [lindex $chosen 1])} {
+      set chosen [list $leaf $arrival $x $y]
+    }
+  }
+  if {$chosen eq ""} {
+    error "cts: no register leaf within $cts_early_synchronizer_reach um of $port"
+  }
+  lassign $chosen leaf arrival x y
+  set before [arrival_at [$clock_net getFirstOutput]]
+  puts [format "cts: %s synchronizer from %s (%.1f ps) to %s (%.1f ps) at %.1f %.1f" $port \
+    [$clock_net getName] $before [$leaf getName] $arrival $x $y]
+  foreach stage $stages {
+    set inst [$block findInst [get_full_name [get_cells $stage]]]
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $leaf
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 foreach entry $macro_pins {

@@ -27,6 +27,40 @@ foreach {layers adjustment} $route_layer_adjustments {
 }
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 write_db $out/global.odb
+
+# Reset synchronizers at their pins
+# A reset's path into its synchronizer is bounded at 1 ns from the pin, and
+# global placement leaves both stages by the logic that they reset. On release
+# 1.5's first layout the first stage of rst_core_n's sat 146 um in, behind four
+# repeaters and a hold delay cell, and set the worst setup at SS in sign-off
+# (+32.3 ps). Both stages go to the pin's row, a few microns in, and the
+# detailed placement below makes them legal.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+foreach {port stages} $place_reset_synchronizers {
+  set box [[$block findBTerm $port] getBBox]
+  set die [$block getDieArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inward [expr {round($place_synchronizer_inset * $micron)}]
+  if {$x <= [$die xMin]} {
+    set x [expr {$x + $inward}]
+  } elseif {$x >= [$die xMax]} {
+    set x [expr {$x - $inward}]
+  } elseif {$y <= [$die yMin]} {
+    set y [expr {$y + $inward}]
+  } else {
+    set y [expr {$y - $inward}]
+  }
+  foreach stage $stages {
+    set cells [get_cells $stage]
+    if {[llength $cells] != 1} {
+      error "place: synchronizer stage $stage matches [llength $cells] cells"
+    }
+    [$block findInst [get_full_name $cells]] setLocation $x $y
+  }
+}
+
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/spares.tcl
 

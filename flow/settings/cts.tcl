@@ -105,4 +105,18 @@ set hold_class_extras {
   fabric_to_core 6
   core_to_fabric 6
 }
-set cts_setup_margin 0
+
+# Setup repair after the tree and before routing works to this margin (ps).
+# On release 1.5's first layout, repaired to 0, the flow's timer read the
+# worst ends 2.7 ps (drn_tready into the drain output) to 9.5 ps (QP context
+# macro into u_match.near2) under sign-off, and sign-off read the macro path
+# at +43.6 ps, under release 1.3's +45.2 ps at SS.
+set cts_setup_margin 50
+
+# Reset synchronizers that take the earliest register leaf of this root within
+# reach (um) of their pin
+set cts_early_synchronizers {
+  rst_core_n {u_reset.u_core.u_sync.sync_stage1* u_reset.u_core.u_sync.sync_stage2*}
+}
+set cts_early_synchronizer_root clk_core
+set cts_early_synchronizer_reach 80

@@ -17,6 +17,14 @@ set place_seed 1
 set place_wns_target_core -0.050
 set place_wns_target_fab -0.100
 
+# Reset pins and the two stages of their synchronizers, which are placed at
+# the pin, this far in (um)
+set place_reset_synchronizers {
+  rst_core_n {u_reset.u_core.u_sync.sync_stage1* u_reset.u_core.u_sync.sync_stage2*}
+  rst_fab_n {u_reset.u_fab.u_sync.sync_stage1* u_reset.u_fab.u_sync.sync_stage2*}
+}
+set place_synchronizer_inset 4
+
 # Every port that switches gets a buffer of its own
 set place_port_buffer BUFx4_ASAP7_75t_R
 set place_case_ports {scan_en scan_mode}
