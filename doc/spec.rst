@@ -516,6 +516,8 @@ Clock gates (ICGx1, test enable on ``scan_en``) sit on the delay line, the hub a
 
 The tree's leaves aim at a slew of 75 ps at the register clock pins at SS, under a quarter of the 320 ps limit; sign-off judges the slew at the register clock pins at TT against 60 ps. At the libraries' own pace of 37.5 ps that aim, not the cluster size, bounded how many registers a leaf drove (23 on average), and the tree needed a level more. The tree builder prices every clock wire at M6's resistance, but the leaves route on the lower layers, so after the first detailed route the route stage takes each leaf whose slowest register clock pin is over 66 ps at SS on the extracted wires: the registers more than 30 um from its driver go onto a buffer of their own, the driver goes one size up, and hold is repaired again. The split leaves' registers then launch earlier than the estimate that this repair used, so a hold ECO stage after the last route extracts the block again, gives every end still under the 14 ps margin a delay cell with the other cells held in place, and routes the new nets alone. On closing run closure_b one leaf with four such strays read 64.8 ps at TT (runs/signoff_closure_b.rst); on closing run closure_c the route stage treated 8 leaves and sign-off read 50.2 ps, and on closure_e it treated none and sign-off read 51.9 ps. The tree itself is the earliest of three candidate settings, each built on the placement and taken back, and the SRAMs hang on the register tree by buffer chains aimed 20 ps after the registers' mean arrival, since their long chains route faster than the placement estimate prices them.
 
+The reset pins' paths into their synchronizers are bounded at 1 ns from the pin, and in shift their hold at FF counts from the registers' mean clock, so every ps of delay that hold asks in front of the first stage costs two to three at SS. Placement therefore puts both stages of each reset synchronizer at its pin, and once the tree is built the two stages of ``rst_core_n``'s move to the register leaf within 80 um of the pin that the tree clocks earliest and take their clock from it, and the wire from the pin then pays for most of the hold. On release 1.5's first layouts, with the synchronizer on a leaf 10 to 15 ps past the mean at FF, this end set the worst setup at SS (+32.3 and +31.1 ps in sign-off), and on an early leaf it read +116.4 ps. Setup repair after the tree and before routing works to a 50 ps margin on the flow's timer, which reads the worst ends up to about 10 ps below sign-off.
+
 Every chain that starts on a given tree net does so from one BUFx16f tap beside that net's driver, so the trunk sees one extra input however many SRAMs hang there. The chains are aimed twice, the second time with every other chain and tap in place, because each chain slows the net that the others start from. Without taps, closing run closure_e had up to seven chains on one trunk net. There the latest register arrived at 331.5 ps and bank 2 half 1's SRAM, whose aim the later chains had moved from 326.5 to 334.8 ps on the placement estimate, at 332.4 ps. On closing run closure_c (runs/signoff_closure_c.rst) the latest sink had arrived at 321.8 ps at SS. With taps, trial tour_t2 on closure_e's placement gave 324.1 ps of insertion and 54.7 ps of skew at SS, its SRAMs within 269.4 to 324.1 ps (runs/scan_tour.rst). The margin depends on the placement as well: before the candidate settings, the same settings left 2.6 and 9.9 ps on two other placements of the trials (runs/closure_trials.rst), where the builder ran the trunk's inner nets at slow edges. The part that every latest sink shares is a clock gate with a tree of two levels below it, about 100 ps.
 
 Scan
@@ -640,9 +642,11 @@ The self-checking testbench is written from this specification and the interface
    * - ``+test=regs``
      - every register, AHB ERROR responses, counters while they count, interrupt; from release 1.3, ``CTRL`` bit 1's read-back, ``STATUS`` bit 24 under ``RNR_FORCE`` and ``ID`` 0x52504202
    * - ``+test=reset_core``, ``+test=reset_fab``, ``+test=reset_both``
-     - each reset alone and both together in mid-traffic, at the minimum length, an access in the first cycle after each reset, a reset in each cycle of a register transfer; from release 1.3, a core reset with ``RNR_FORCE`` set, and the bit set and cleared again while the reset's credits go out; from release 1.4, in ``reset_fab``, an AHB-Lite address phase that the bus completes in each fabric cycle of a fabric reset and before the ports open, with the bench giving ``ahb_hready`` as another slave, and a fabric reset 0 to 7 fabric cycles into a data phase that the slave took, each for a read and a write of ``FLOOR``. Every such data phase must end with its access's effect or with the two-cycle ERROR. The run also prints the wait cycles of a core register read and write.
+     - each reset alone and both together in mid-traffic, at the minimum length, an access in the first cycle after each reset, a reset in each cycle of a register transfer; from release 1.3, a core reset with ``RNR_FORCE`` set, and the bit set and cleared again while the reset's credits go out; from release 1.4, in ``reset_fab``, an AHB-Lite address phase that the bus completes in each fabric cycle of a fabric reset and before the ports open, with the bench giving ``ahb_hready`` as another slave, and a fabric reset 0 to 7 fabric cycles into a data phase that the slave took, each for a read and a write of ``FLOOR``. Every such data phase must end with its access's effect or with the two-cycle ERROR. The run also prints the wait cycles of a core register read and write. From release 1.5, ``reset_fab`` also places an ERROR's address phase (a read and a write of 0x020, a byte read and a byte write of ``FLOOR``) at each fabric edge from the one before ``rst_fab_n`` falls to the fifth after it, with the master waiting through the reset, and checks the response's shape cycle by cycle, and it resets master and slave together 0 to 7 fabric cycles into a waiting ``FLOOR`` access, after which the idle master must see OKAY and ready. ``reset_both`` does the same with both reset pins.
 
 Besides the checks of each run, the bench watches every port in every cycle. For example, ``rsp_tready`` may drop for one cycle only, and only after two first beats taken back to back, in the cycle that the interface gives (section Responses), because only first beats read the QP context and the segment map, and the bubble is planned a cycle ahead of the port register.
+
+From release 1.5 the bench wires ``ahb_hready`` to ``ahb_hreadyout`` from power-up, as a bus with this slave alone, and the master holds ``ahb_hsel`` high with IDLE through the first reset. Every run then checks that the slave answers OKAY and ready from the port opening. The RTL runs start the slave's flops without reset at 0, so there this check sees the owed record clear. Sign-off's gate-level runs start every flop at random, and the bench cannot set the record from its ports, so no run starts it set by design.
 
 The bench runs ``clk_fab`` at 2.0137 times the core period of ``+period_ns`` by default, which lets the two clocks drift, and starts it at a phase that follows from the seed and the run's name. A run at another core speed grade sets the fabric period in ns with ``+fab_period_ns``, and the phase rule stays the same (for example ``+period_ns=0.833 +fab_period_ns=2.0`` keeps the fabric at 500 MHz). ``make bench-period`` runs sign-off's bench check in this way.
 

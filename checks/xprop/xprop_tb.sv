@@ -74,7 +74,9 @@ module xprop_tb;
   // The interconnect's HREADY follows the slave that owns the data phase, and
   // is its default slave's high ready until a transfer to this slave has been
   // taken. The slave's record of the data phase that it owes has no reset and
-  // takes its value at the first fabric edge with HREADY high.
+  // takes its value at the first fabric edge with HREADY high. With HREADY
+  // wired to this slave's HREADYOUT alone, the record and the ERROR that
+  // settles it in the first reset would stay unknown in four-state logic.
   logic data_phase_ours = 1'b0;
   assign ahb_hready = data_phase_ours ? ahb_hreadyout : 1'b1;
   always @(posedge clk_fab) begin
