@@ -8,7 +8,7 @@
 # margin equals the routed one, so that an end gets one cell of the delay it
 # needs here: on trial h2, at 12 ps, the reset input into its synchronizer
 # took an HB1 here and a second one after routing, 60 ps at SS.
-set detail_hold_margin 14
+set detail_hold_margin 17
 
 set detail_bottom_layer M2
 set detail_top_layer M7
@@ -32,9 +32,13 @@ set detail_via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.
 # percentile, over the ends under 25 ps. Sign-off's figure must stay at 9 ps
 # or more, and on trial t19 the last route took the flow's worst end from
 # the 11 ps margin to 10.8 ps. The SRAM inputs and the crossings keep more
-# (hold_class_extras).
+# (hold_class_extras). On release 1.5's third trial layout, at a 14 ps margin,
+# sign-off read the 699 ends under 16 ps at FF a median 1.4 ps (below a clock
+# gate) and 3.1 ps (elsewhere) under the flow, 6.4 and 4.5 ps at the 99th
+# percentile and 7.2 ps at most, and its worst end at +8.3 ps. The margin
+# now keeps that largest gap above the 9 ps.
 set detail_routed_repair_hold_margin 0
-set detail_routed_hold_margin 14
+set detail_routed_hold_margin 17
 
 # Slew margin in percent of the last repair, on extracted wires. Without it
 # sign-off found one pin 6% over the limit at the slow corner.
