@@ -391,16 +391,43 @@ if {[info procs tool_balance_clock_tree] ne ""} {
 # first stage of rst_core_n's synchronizer hung on a leaf 10 to 15 ps past
 # the mean at FF, and the cells that its hold took left +32.3 ps (sign-off)
 # and +34.2 ps (flow) of setup at SS. Both stages move to the register leaf
-# within reach of the pin that the tree clocks earliest, and take their clock
-# from it, so the wire from the pin pays for most of the hold.
+# within reach of the pin whose arrival is nearest a set lead on the mean,
+# and take their clock from it, so the wire from the pin pays for most of the
+# hold. The earliest leaf in reach put them 48.7 ps ahead of the mean in
+# sign-off, against its 50 ps port skew limit, and widened the tree's spread
+# to 81.1 ps, so the lead is bounded. A tree buffer left without a sink goes.
+proc net_sinks {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
 estimate_parasitics -placement
+set core_leaves [tree_leaves $cts_early_synchronizer_root $tree_buffers]
+set total 0.0
+set count 0
+foreach leaf $core_leaves {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set arrival [arrival_at $iterm]
+      if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+  }
+}
+set aim [expr {$total / $count - $cts_early_synchronizer_lead}]
 foreach {port stages} $cts_early_synchronizers {
   set box [[$block findBTerm $port] getBBox]
   set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
   set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-  set clock_net [[[$block findInst [get_full_name [get_cells [lindex $stages 0]]]] findITerm CLK] getNet]
   set chosen ""
-  foreach leaf [tree_leaves $cts_early_synchronizer_root $tree_buffers] {
+  foreach leaf $core_leaves {
     set driver [driver_of $leaf]
     lassign [[$driver getInst] getLocation] x y
     set x [expr {$x / double($micron)}]
@@ -409,7 +436,7 @@ foreach {port stages} $cts_early_synchronizers {
       continue
     }
     set arrival [arrival_at $driver]
-    if {$arrival ne "" && ($chosen eq "" || $arrival < [lindex $chosen 1])} {
+    if {$arrival ne "" && ($chosen eq "" || abs($arrival - $aim) < abs([lindex $chosen 1] - $aim))} {
       set chosen [list $leaf $arrival $x $y]
     }
   }
@@ -417,15 +444,26 @@ foreach {port stages} $cts_early_synchronizers {
     error "cts: no register leaf within $cts_early_synchronizer_reach um of $port"
   }
   lassign $chosen leaf arrival x y
-  set before [arrival_at [$clock_net getFirstOutput]]
-  puts [format "cts: %s synchronizer from %s (%.1f ps) to %s (%.1f ps) at %.1f %.1f" $port \
-    [$clock_net getName] $before [$leaf getName] $arrival $x $y]
   foreach stage $stages {
     set inst [$block findInst [get_full_name [get_cells $stage]]]
     set clock [$inst findITerm CLK]
+    set old [$clock getNet]
+    puts [format "cts: %s from %s (%.1f ps) to %s (%.1f ps, aim %.1f ps) at %.1f %.1f" [$inst getName] \
+      [$old getName] [arrival_at [$old getFirstOutput]] [$leaf getName] $arrival $aim $x $y]
     $clock disconnect
     $clock connect $leaf
     $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    while {$old ne "NULL" && $old ne $leaf && [net_sinks $old] == 0} {
+      set driver [[$old getFirstOutput] getInst]
+      if {[[$driver getMaster] getName] ni $tree_buffers} {
+        break
+      }
+      set above [[$driver findITerm A] getNet]
+      puts "cts: [$driver getName] has no sink left and goes"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      set old $above
+    }
   }
 }
 detailed_placement

@@ -113,10 +113,12 @@ set hold_class_extras {
 # at +43.6 ps, under release 1.3's +45.2 ps at SS.
 set cts_setup_margin 50
 
-# Reset synchronizers that take the earliest register leaf of this root within
-# reach (um) of their pin
+# Reset synchronizers that take the register leaf of this root within reach
+# (um) of their pin whose arrival is nearest the registers' mean less the lead
+# (ps, SS, placement estimate)
 set cts_early_synchronizers {
   rst_core_n {u_reset.u_core.u_sync.sync_stage1* u_reset.u_core.u_sync.sync_stage2*}
 }
 set cts_early_synchronizer_root clk_core
 set cts_early_synchronizer_reach 80
+set cts_early_synchronizer_lead 20
