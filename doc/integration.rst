@@ -3,7 +3,7 @@ Molecule-RPB integration notes
 
 Molecule-RPB is delivered as one hard block, ``rpb_top``, an L-shaped ASAP7 macro whose upper-right notch holds the RDMA transport. The chip carries two of them, one per 400GbE port. Each has its own transport in its notch and its own flash back end below its bottom edge. What the block does at its ports is specified in the Molecule-RPB interface, and how it works inside is in the Molecule-RPB specification. These notes give what the chip team needs to place the block, clock it, power it and time it.
 
-The figures below come from the closing run closure_h (release 1.4's RTL on the frozen outline, commit 5804d3d), recorded in run record signoff_closure_h, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes, and release 1.4 is the release run on its build. Release 1.4 is a new layout, so every cell, wire and clock figure differs from release 1.3's, while the outline, the notch, the pin order, the power grid and the reserved tracks come from the same scripts.
+The figures below come from the closing run closure_j (release 1.5's RTL on the frozen outline, commit 413114e), recorded in run record signoff_closure_j, unless a row names another run. Its sign-off verdict was SIGNOFF PASS in both modes, and release 1.5 is the release run on its build. Release 1.5 is a new layout, so every cell, wire and clock figure differs from release 1.4's, while the outline, the notch, the pin order, the power grid and the reserved tracks come from the same scripts.
 
 Outline and notch
 -----------------
@@ -26,7 +26,7 @@ The block's origin is the lower-left corner of its bounding box, which is also t
    * - core (rows, rails and straps)
      - (1.08, 1.08) to (463.644, 356.40), and rows stop 1.08 um short of the notch
    * - utilization of the L (closing run)
-     - 47.3%, from 64,428 um² of cells, spares and macros
+     - 47.4%, from 64,552.7 um² of cells, spares and macros
 
 The notch is a placement and routing blockage on every layer of the block. The transport fills it, and its own pins face the block's pins on the notch's two inner edges. The outline was frozen at RTL freeze and will not change.
 
@@ -134,36 +134,36 @@ The port budgets below count from the mean clock arrival at the block's register
      - Spread over all clock pins (ps)
    * - ``clk_core``
      - SS, 0.63 V, 100 C
-     - 279.9
-     - 328.3
-     - 59.9
+     - 272.9
+     - 322.0
+     - 77.0
    * - ``clk_core``
      - TT, 0.70 V
-     - 218.8
-     - 252.1
-     - 41.8
+     - 215.6
+     - 251.7
+     - 56.4
    * - ``clk_core``
      - FF, 0.77 V, 0 C
-     - 187.1
-     - 216.8
-     - 39.2
+     - 186.3
+     - 221.9
+     - 51.3
    * - ``clk_fab``
      - SS
-     - 63.5
-     - 66.9
-     - 3.8
+     - 66.0
+     - 68.5
+     - 4.9
    * - ``clk_fab``
      - TT
-     - 47.2
-     - 50.1
-     - 3.2
+     - 48.6
+     - 50.6
+     - 3.5
    * - ``clk_fab``
      - FF
-     - 39.2
-     - 41.7
-     - 2.9
+     - 39.8
+     - 41.6
+     - 2.7
 
-The ``clk_core`` tree serves 22,606 clock pins (registers and the 22 SRAMs), and the ``clk_fab`` tree 73. Both trees route their trunks on M6 and M7, on the block's own tracks. The figures are the routed block's, and the chip should balance to these rather than to an abstract taken before routing.
+The ``clk_core`` tree serves 22,606 clock pins (registers and the 22 SRAMs), and the ``clk_fab`` tree 75. The earliest ``clk_core`` pin is the first stage of the ``rst_core_n`` synchronizer, which hangs on an early leaf by the pin so that its reset input needs little hold delay (Molecule-RPB specification, section Clock tree). Both trees route their trunks on M6 and M7, on the block's own tracks. The figures are the routed block's, and the chip should balance to these rather than to an abstract taken before routing.
 
 Resets
 ------
@@ -272,14 +272,14 @@ The 135 straps from x = 2.128 to 276.560 run the full height, from y = 1.04 to 3
 
 Each strap is centred on the middle open M7 track of its group of four (x ≡ 0.080 mod 0.256 in block coordinates), so on the R0 placement grid above the straps of both slices have the same phase on the chip's grid. The block has no M8 straps. Its M8 holds only the pads of the via stacks that join the M1 and M2 rails and the SRAMs' M4 supply pins to the straps, so the chip routes no M8 over the block.
 
-The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.54% (10.7 mV at the typical 0.70 V) on the worst rail at 274.1 mW on the sustained workload, of which 226.1 mW are the SRAMs (closing run). That leaves the chip 0.96%, or 6.7 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
+The requirement of 2.5% static drop per rail covers the chip's grid and the block together, because the drops add. Sign-off measured the block's own drop at 1.52% (10.6 mV at the typical 0.70 V) on the worst rail at 275.1 mW on the sustained workload, of which 226.0 mW are the SRAMs (closing run). That leaves the chip 0.98%, or 6.9 mV, from its supply to the worst point on the block's straps. The block's figure holds every point of every strap at the supply, so the drop along the straps themselves is in the chip's share.
 
-That drop matters. The block draws about 391 mA a rail, about 3.5 mA a strap. By the kit's extraction value for M9 (8.9 ohm a micron at 40 nm width), an 0.8 um strap has about 0.45 ohm a micron, so a full-height strap fed only at its two ends would drop about 3.5 mA x 0.45 x 355 / 8 = 69 mV at its middle. Fed every s um along its length it drops about 9.9 uA/um x 0.45 ohm/um x s² / 8, which is 0.2 mV at s = 20 um and 1.4 mV at s = 50 um. The chip should therefore feed every strap along its length from above M9, for example with straps or bumps on the Pad layer crossing the block's straps every few tens of microns.
+That drop matters. The block draws about 393 mA a rail, about 3.5 mA a strap. By the kit's extraction value for M9 (8.9 ohm a micron at 40 nm width), an 0.8 um strap has about 0.45 ohm a micron, so a full-height strap fed only at its two ends would drop about 3.5 mA x 0.45 x 355 / 8 = 69 mV at its middle. Fed every s um along its length it drops about 9.9 uA/um x 0.45 ohm/um x s² / 8, which is 0.2 mV at s = 20 um and 1.4 mV at s = 50 um. The chip should therefore feed every strap along its length from above M9, for example with straps or bumps on the Pad layer crossing the block's straps every few tens of microns.
 
 Scan
 ----
 
-The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement and put in clock-leaf order once the clock tree is built. In the closing run every chain holds 1,888 flops. The kit's scan flop has only an inverted output, so a chain of even length passes data through true and one of odd length inverts it, and our shift check passes every chain end to end on that netlist. Chain 0 starts with the 72 ``clk_fab`` flops and passes to the core flops through a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage.
+The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement and put in clock-leaf order once the clock tree is built. In the closing run chains 0 and 1 hold 1,889 flops and the other ten 1,888. The kit's scan flop has only an inverted output, so a chain of even length passes data through true and one of odd length inverts it, and our shift check passes every chain end to end on that netlist. Chain 0 starts with the 74 ``clk_fab`` flops and passes to the core flops through a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage.
 
 In scan shift the tester drives both clock ports with the same 100 MHz clock and holds ``scan_en`` and ``scan_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. The hand-off shift constraints hold ``scan_en`` at 1 at the scan flops' SE pins and time it into the clock gates as a tester input, because OpenSTA passes no rising edge through the kit's clock gate while its SE pin is held at 1, and the registers below the gates would go untimed. The chip must hold both at 0 in functional operation. Patterns must be generated from the final netlist ``rpb_top.v``, since the chain order comes from placement and the clock tree.
 

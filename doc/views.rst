@@ -44,6 +44,11 @@ Views
 
 Both netlists have the scan chains stitched and hold the spare cells with their tied inputs. The spare map is written only when the spare check passes. A view whose check fails is not left under its own name. The rules report is then kept as ``rpb_top.rules.failed.txt`` and the abstract check as ``rpb_top.abstract_check.failed.txt``, and the target fails.
 
+Release 1.5
+-----------
+
+Release 1.5 is again a new layout of the whole block on the frozen outline, so every view changes and must be taken again, the abstract included. Its outline, notch, pin order, power grid and reserved tracks come from the same scripts as release 1.4's, and the abstract check and the model check passed on it (closing run closure_j, run record signoff_closure_j), but the views were not compared with release 1.4's. In scan mode ``ahb_hresp`` now also follows ``rst_fab_n`` through logic, which the chip's shift timing sees (+4.60 ns at SS in sign-off). All 1,718 spares are free.
+
 Release 1.4
 -----------
 

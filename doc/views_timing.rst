@@ -151,7 +151,7 @@ Results on the routed database of closing run closure_f (runs/signoff_closure_f.
 
 Each difference is the worst of its column, model minus block. The block's registers see clk_core between 230.6 and 313.4 ps at SS, against the model's 242.7 to 298.4 ps at its clock pin.
 
-On release 1.3's patched layout (closing run closure_g, runs/signoff_closure_g.rst) the check passed again with the same worst figures in every column but the SS and TT output maximum, which read +1.10 and +0.54 ps, both at ``flow_credit`` rising. On release 1.4's layout (closing run closure_h, runs/signoff_closure_h.rst) it passed at every corner, with worst input setup, input hold, output maximum and output minimum of -0.74, +0.01, +0.97 and -0.54 ps at SS, +0.87, +0.01, +0.52 and -0.38 ps at TT, and -0.55, +0.01, +0.50 and -0.27 ps at FF. The clock pin columns were not read again for that run.
+On release 1.3's patched layout (closing run closure_g, runs/signoff_closure_g.rst) the check passed again with the same worst figures in every column but the SS and TT output maximum, which read +1.10 and +0.54 ps, both at ``flow_credit`` rising. On release 1.4's layout (closing run closure_h, runs/signoff_closure_h.rst) it passed at every corner, with worst input setup, input hold, output maximum and output minimum of -0.74, +0.01, +0.97 and -0.54 ps at SS, +0.87, +0.01, +0.52 and -0.38 ps at TT, and -0.55, +0.01, +0.50 and -0.27 ps at FF. The clock pin columns were not read again for that run. On release 1.5's layout (closing run closure_j, runs/signoff_closure_j.rst) it passed at every corner, with worst input setup, input hold, output maximum and output minimum of +1.12, -0.01, +1.03 and -0.51 ps at SS, -0.46, -0.01, +0.52 and -0.34 ps at TT, and -0.35, -0.01, +0.48 and -0.30 ps at FF; the clock pin columns were not read for it either.
 
 ``make check-model-case`` runs the check on ``tests/cases/checks/model_bad.v``, a block of four flops, with a model whose ``data_in`` setup arc was moved 20 ps late by hand. The check must report ``FAIL SS input setup data_in rise`` (it reads 20.0 ps) and ``MODEL FAIL``, and it must also fail when the FF model is missing. The case needs no routed database.
 

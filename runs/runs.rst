@@ -570,3 +570,58 @@ Area is the placed standard-cell and macro area as the router reports it.
      - 0
      - 0, and 0 in sign-off's DRC
      - 64,476.6 (14,925.5 of cells, 170.8 of spares); final DEF identical to layout_h1's after its hold ECO stage
+   * - t1 (release 1.5's RTL on release 1.4's flow, commit ce6896c, runs/signoff_closure_j.rst)
+     - 73,120 cells synthesized, 22,658 flops
+     - GDS; sign-off's slack check only
+     - +61.7 / +410.7
+     - 0
+     - +32.3 (sign-off, ``rst_core_n`` into its synchronizer)
+     - +49.4 (0 failing ends)
+     - fast +11.0 (sign-off)
+     - 0
+     - 0
+     - 64,920 (the router's count after the hold ECO stage)
+   * - t2 (synchronizers at their pins, setup repair to 50 ps)
+     - the same
+     - GDS; sign-off's slack check only
+     - +45.7 / +410.7
+     - 0
+     - +31.1 (sign-off, the same end; the next +75.8)
+     - +66.4 (0 failing ends)
+     - fast +7.4 (sign-off)
+     - 0
+     - 0
+     - 64,966 (the router's count)
+   * - t3 (and the earliest register leaf in reach for ``rst_core_n``'s synchronizer)
+     - the same
+     - GDS; sign-off's slack check only
+     - +45.7 / +410.7
+     - 0
+     - +116.4 (sign-off, the same end; the next +121.2)
+     - +98.2 (0 failing ends)
+     - fast +8.3 (sign-off)
+     - 0
+     - 0
+     - 64,948 (the router's count)
+   * - t4, and closing run closure_i from a clean checkout of commit 66b3ac9 (hold margins 17 ps)
+     - the same
+     - GDS and a whole sign-off run, SIGNOFF PASS; the project's clock check failed (skew 81.1 ps, two emptied leaf drivers)
+     - +45.7 / +410.7
+     - 0
+     - +93.3 (sign-off, the same end)
+     - +105.7 (0 failing ends)
+     - slow +32.8, fast +11.1 (sign-off, func and shift)
+     - 0
+     - 0, and 0 in sign-off's DRC
+     - 65,049 (the router's count); final DEF of closure_i identical to t4's
+   * - t5, and closing run closure_j from a clean checkout of commit 413114e (the synchronizer's leaf aimed 20 ps ahead of the mean)
+     - 73,120 cells synthesized (73,098 in sign-off's count), 22,658 flops
+     - GDS and a whole sign-off run, SIGNOFF PASS, every own check passed (runs/signoff_closure_j.rst)
+     - +45.7 / +410.7
+     - 0
+     - +81.0 (sign-off, the same end)
+     - +81.4 (0 failing ends)
+     - slow +25.7, fast +10.0 (sign-off, func and shift)
+     - 0
+     - 0, and 0 in sign-off's DRC
+     - 64,552.7 (15,001.7 of cells, 170.8 of spares); final DEF of closure_j identical to t5's
