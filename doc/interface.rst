@@ -31,7 +31,7 @@ A core reset drops every read and returns every core register (all but ``ID``) t
 
 A fabric reset alone leaves the traffic running and the core registers as they are. While the fabric is in reset the slave takes no transfer, and it holds ``ahb_hreadyout`` low, so a transfer that is presented while the bus's ready is this slave's waits and is taken once the ports open. This departs from the usual AHB-Lite practice of a high HREADYOUT in reset, because no port of this block accepts a transfer while the logic behind it is in reset.
 
-A data phase can still fall to the slave while its ports are closed. The bus may complete an address phase to it with its ready from another slave, the interconnect's default or this slave's own ERROR response below, or a fabric reset may cut a data phase in progress. The slave ends such a phase with the two-cycle ERROR response while its ports are still closed, and the access has no effect, except that a cut write takes effect if its request had already reached the core. The response starts one fabric cycle after the address phase completes, and for a phase cut by the reset at the sixth fabric edge after ``rst_fab_n`` falls. Its second cycle is the only time that ``ahb_hreadyout`` is high during a fabric reset. A master that was reset with the slave ignores the response, and one that was not gets its answer during the reset. An ERROR response that has shown its first cycle when the ports close ends in the next cycle as usual. One that has not shown it waits and then gets the full response in the reset. A master therefore always sees HRESP high for two cycles, the second with ``ahb_hreadyout`` high. The slave's record of an owed phase has no reset, and in the first reset after power-up it can give this response once with no transfer in progress. Once the ports are open nothing is owed, and the slave answers an IDLE transfer with OKAY and no wait state, also where ``ahb_hready`` is wired to its ``ahb_hreadyout`` alone.
+A data phase can still fall to the slave while its ports are closed. The bus may complete an address phase to it with its ready from another slave, the interconnect's default or this slave's own ERROR response below, or a fabric reset may cut a data phase in progress. The slave ends such a phase with the two-cycle ERROR response while its ports are still closed, and the access has no effect, except that a cut write takes effect if its request had already reached the core. The response starts one fabric cycle after the address phase completes, and for a phase cut by the reset at the sixth fabric edge after ``rst_fab_n`` falls. The second cycle of an ERROR response, this one or one that the closing ports meet, is the only time that ``ahb_hreadyout`` is high during a fabric reset. A master that was reset with the slave ignores the response, and one that was not gets its answer during the reset. An ERROR response that has shown its first cycle when the ports close ends in the next cycle as usual. One that has not shown it waits and then gets the full response in the reset. A master therefore always sees HRESP high for two cycles, the second with ``ahb_hreadyout`` high. The slave's record of an owed phase has no reset, and in the first reset after power-up it can give this response once with no transfer in progress. Once the ports are open nothing is owed, and the slave answers an IDLE transfer with OKAY and no wait state, also where ``ahb_hready`` is wired to its ``ahb_hreadyout`` alone.
 
 .. list-table:: Minimum reset lengths, with both clocks running
    :header-rows: 1
