@@ -29,9 +29,9 @@ Both edges of each reset are synchronized to its own clock by two flip-flops. Fr
 
 A core reset drops every read and returns every core register (all but ``ID``) to its reset value. Afterwards the block returns ``READS`` credits on ``flow_credit``, one per cycle. The transport must clear its credit count and its per-QP slot counts when the core is reset, and forget every descriptor that was not reported on ``flow_pub_valid``. The back end must likewise drop every read that it had not acknowledged before the core reset, and never acknowledge it afterwards, because its handle can be reused. While the core is in reset, an AHB-Lite access to a core register gets the two-cycle ERROR response. The slave sees the core's reset through a synchronizer, so its view lags the pin at both ends: it counts the core as in reset from at most 3 core cycles plus 3 fabric cycles after ``rst_core_n`` falls, until 4 to 6 core cycles plus 1 to 3 fabric cycles after ``rst_core_n`` rises, in time from the pin's edge. An access taken 6 core cycles plus 3 fabric cycles or more after ``rst_core_n`` rises is answered normally. An access in the cycles between the pin's edge and that point may get either answer, and it has an effect only if it is answered OKAY.
 
-A fabric reset alone leaves the traffic running and the core registers as they are. While the fabric is in reset the slave takes no transfer, and it holds ``ahb_hreadyout`` low, so a transfer that is presented while the bus's ready is this slave's waits and is taken once the ports open. This departs from the usual AHB-Lite practice of a high HREADYOUT in reset, because no port of this block accepts a transfer while the logic behind it is in reset.
+A fabric reset alone leaves the traffic running and the core registers as they are. While the fabric is in reset the slave takes no transfer. Outside the ERROR responses that it gives in the reset (below), it holds ``ahb_hreadyout`` low, so a transfer that is presented while the bus's ready is this slave's waits and is taken once the ports open. This departs from the usual AHB-Lite practice of a high HREADYOUT in reset, because no port of this block accepts a transfer while the logic behind it is in reset.
 
-A data phase can still fall to the slave while its ports are closed. The bus may complete an address phase to it with its ready from another slave, the interconnect's default or this slave's own ERROR response below, or a fabric reset may cut a data phase in progress. The slave ends such a phase with the two-cycle ERROR response while its ports are still closed, and the access has no effect, except that a cut write takes effect if its request had already reached the core. The response starts one fabric cycle after the address phase completes, and for a phase cut by the reset at the sixth fabric edge after ``rst_fab_n`` falls. The second cycle of an ERROR response, this one or one that the closing ports meet, is the only time that ``ahb_hreadyout`` is high during a fabric reset. A master that was reset with the slave ignores the response, and one that was not gets its answer during the reset. An ERROR response that has shown its first cycle when the ports close ends in the next cycle as usual. One that has not shown it waits and then gets the full response in the reset. A master therefore always sees HRESP high for two cycles, the second with ``ahb_hreadyout`` high. The slave's record of an owed phase has no reset, and in the first reset after power-up it can give this response once with no transfer in progress. Once the ports are open nothing is owed, and the slave answers an IDLE transfer with OKAY and no wait state, also where ``ahb_hready`` is wired to its ``ahb_hreadyout`` alone.
+A data phase can still fall to the slave while its ports are closed. The bus may complete an address phase to it with its ready from another slave, the interconnect's default or this slave's own ERROR response below, or a fabric reset may cut a data phase in progress. The slave ends such a phase with the two-cycle ERROR response while its ports are still closed, and the access has no effect, except that a cut write takes effect if its request had already reached the core. The response starts one fabric cycle after the address phase completes, and for a phase cut by the reset at the sixth fabric edge after ``rst_fab_n`` falls. A master that was reset with the slave ignores the response, and one that was not gets its answer during the reset. An ERROR response that has shown its first cycle when the ports close ends in the next cycle as usual. One that has not shown it waits and then gets the full response in the reset. A master therefore always sees HRESP high for two cycles, the second with ``ahb_hreadyout`` high. The slave's record of an owed phase has no reset, and in the first reset after power-up it can give this response once with no transfer in progress. Once the ports are open nothing is owed, and the slave answers an IDLE transfer with OKAY and no wait state, also where ``ahb_hready`` is wired to its ``ahb_hreadyout`` alone.
 
 .. list-table:: Minimum reset lengths, with both clocks running
    :header-rows: 1

@@ -47,7 +47,7 @@ Because the ports close before the logic resets and open after it leaves reset, 
 
 A core reset alone drops every read. The per-read state, the QP slot busy bits, the free lists (all 256 segments free again), the publish order, the drain FIFO and the pending frees are cleared, and every core register returns to its reset value. The contents of the macros are left as they are, which is safe because no row is trusted without a flop that says it is valid (see Per-read state below). When the ports open again we send ``READS`` credits, one per cycle. While the core is in reset the AHB-Lite slave, which still runs on ``clk_fab``, answers every core register access with the two-cycle ERROR response. The transport and the back end must forget every read from before the reset, as the integration notes say.
 
-A fabric reset alone leaves the traffic running and the core registers as they are. Only the AHB-Lite slave and its side of the handshake are reset. A register access in progress is abandoned, and its write takes effect only if the request had already reached the core. The bus still waits for that data phase, and for one whose address phase it completed while the slave was in reset, so the slave keeps a record of the phase that it owes in a flop without reset and ends such a phase with the two-cycle ERROR response once its ports open.
+A fabric reset alone leaves the traffic running and the core registers as they are. Only the AHB-Lite slave and its side of the handshake are reset. A register access in progress is abandoned, and its write takes effect only if the request had already reached the core. The bus still waits for that data phase, and for one whose address phase it completed while the slave was in reset, so the slave keeps a record of the phase that it owes in a flop without reset and ends such a phase with the two-cycle ERROR response while its ports are still closed (Molecule-RPB interface, section Clocks and resets).
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
